@@ -106,9 +106,10 @@ Findings
      - minor
      - Done is set one cycle after the last compare is registered and is the
        only bit synchronized. The fail bits are held data qualified by it.
-     - ``test=mbist`` runs a fault-free March only. A fault on the last
-       compare is not yet covered by a committed test and is listed in
-       signoff/pending.
+     - ``test=mbist`` for the fault-free March, and the MBIST bench
+       (``tests/mbist/run.sh``) on the RTL and the routed netlist, which runs
+       the March with one fault in each macro in turn. Two of the faults are
+       first read by the last compare, and each must still set its fail bit.
    * - 10
      - With LANES = 3 one bank has no lane and the pass length is fractional.
      - minor

@@ -107,12 +107,72 @@ moved back along the chain, and with one flop's scan enable tied low. The
 simulation has no delays, so it cannot see the order of two neighbouring flops
 or a hold problem in shift.
 
+``tests/mbist/run.sh`` (``make mbist``) drives the chip through its pins
+only. With ``test_mode`` high it selects MBIST in the TAP, sets run, polls the
+MBIST register through the March and reads fail, done and run once done is set.
+The first March runs without a fault and must end with done set and every fail
+bit clear. Each macro then receives one fault in turn, and the March must set
+that macro's fail bit and no other. At every macro's pins the bench checks each
+operation against March C-, 10,240 operations on consecutive CLK cycles (10 for
+each of the 1,024 words). The faults are injected by the bench into the kit's
+behavioural model (its ``memory`` array and its ``A_DOUT`` bits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Macro (fail bit)
+     - Fault
+     - First wrong read (operation)
+     - Wrong reads
+   * - u_sram_0_0 (0)
+     - word 0x000 bit 0 stuck at 0
+     - 3072
+     - 2
+   * - u_sram_0_1 (1)
+     - word 0x3FF bit 15 stuck at 1
+     - 3070
+     - 3
+   * - u_sram_1_0 (2)
+     - word 0x3FF bit 6 set when word 0x155 falls
+     - 10239, the last compare
+     - 1
+   * - u_sram_1_1 (3)
+     - word 0x1FF bit 9 inverted when word 0x200 rises
+     - 4094
+     - 2
+   * - u_sram_2_0 (4)
+     - A_DOUT[3] stuck at 0
+     - 3072
+     - 2048
+   * - u_sram_2_1 (5)
+     - A_DOUT[12] stuck at 1
+     - 1024
+     - 3072
+   * - u_sram_3_0 (6)
+     - word 0x2AA bit 9 stuck at 1
+     - 2388
+     - 3
+   * - u_sram_3_1 (7)
+     - word 0x3FF bit 15 set when word 0x000 falls
+     - 10239, the last compare
+     - 1
+
+The bench passes on the RTL in about 15 s and on the routed netlist in about
+75 s. It failed, as it should, on RTL copies with the fail bits copied at the
+last compare instead of at done, with two fail bits exchanged, with one March
+element run upwards instead of downwards and with done set one element early,
+and on a netlist copy with one macro renamed. A done that rises one CLK cycle
+before the fail bits settle cannot be seen through the TAP, since done takes
+two TCK cycles to reach the register, and such a mutant passed. The faults rely
+on the signal names of the kit's behavioural model, and there is one fault at a
+time, with no address decoder fault.
+
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 
 Not covered
 -----------
 
-No committed test runs the March with a faulty macro, so the fail bits and
-their qualification by done are checked only as all zero. The scan shift simulation has run on the placed netlist only, since no
+The scan shift simulation has run on the placed netlist only, since no
 routed netlist exists yet.

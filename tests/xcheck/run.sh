@@ -36,11 +36,11 @@ models=(
 # design, either the RTL or a netlist of clary_bdm
 if [ -n "$netlist" ]; then
     design=("$netlist" tests/xcheck/bondpad_70x70.v)
-    out=build/xcheck/$(basename "$netlist" .v)
+    out=${BUILD:-build}/xcheck/$(basename "$netlist" .v)
 else
     mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
         || fail "cannot read design.json"
-    out=build/xcheck/rtl
+    out=${BUILD:-build}/xcheck/rtl
 fi
 bench=tests/xcheck/clary_bdm_xcheck_tb.sv
 
