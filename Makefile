@@ -71,10 +71,11 @@ $(STAMPS)/3_2_place.sha: $(BUILD)/3_1_global.odb FORCE
 $(BUILD)/3_2_place.odb: $(STAMPS)/3_2_place.sha
 	$(call run_stage,3_2_place,openroad -no_init -exit flow/place.tcl)
 
-.PHONY: cts global-route route finish
+.PHONY: cts global-route route eco finish
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/final/clary_bdm.gds
 
 $(STAMPS)/4_cts.sha: $(BUILD)/3_2_place.odb FORCE
@@ -95,7 +96,13 @@ $(STAMPS)/5_2_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 	$(call run_stage,5_2_route,openroad -no_init -exit flow/detail_route.tcl)
 
-$(STAMPS)/6_finish.sha: $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/5_3_eco.sha: $(BUILD)/5_2_route.odb FORCE
+	$(call hash_inputs,flow/setup.tcl flow/eco.tcl flow/eco_slews.tcl $(SDC_FILES) $<,)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
+	$(call run_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
+
+$(STAMPS)/6_finish.sha: $(BUILD)/5_3_eco.odb FORCE
 	$(call hash_inputs,flow/setup.tcl flow/finish.tcl flow/corner_timing.tcl flow/merge_gds.py flow/layout_image.py $(SDC_FILES) $<,$(PLATFORM_DIR))
 
 $(BUILD)/final/clary_bdm.gds: $(STAMPS)/6_finish.sha
@@ -110,7 +117,7 @@ clean:
 	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v
 
 # continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test xcheck scan signoff
+.PHONY: ci test xcheck scan mbist signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
@@ -124,7 +131,11 @@ xcheck:
 scan: $(BUILD)/3_2_place.odb
 	tests/scan/run.sh --db $(BUILD)/3_2_place.odb
 
-ci: test xcheck place check-floorplan scan
+# march c- through the tap, fault-free and with a fault in each sram
+mbist:
+	tests/mbist/run.sh
+
+ci: test xcheck mbist place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off of the finished chip, with the project's own scripts on the final netlist

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 set final $build/final
 file mkdir $final
