@@ -108,16 +108,30 @@ $(STAMPS)/6_finish.sha: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/final/clary_bdm.gds: $(STAMPS)/6_finish.sha
 	$(call run_stage,6_finish,openroad -no_init -exit flow/finish.tcl)
 
+# hand-off views: LEF, Liberty for each corner, netlists, SPEF for each corner, SDC for each mode, GDS
+.PHONY: views check-views
+views: $(BUILD)/views/clary_bdm.lef
+
+$(STAMPS)/7_views.sha: $(BUILD)/final/clary_bdm.gds FORCE
+	$(call hash_inputs,flow/views.tcl flow/view_corners.tcl flow/view_sdc.tcl flow/view_timing.tcl flow/check_views.tcl constraints/clary_bdm_func.sdc constraints/clary_bdm_shift.sdc constraints/clary_bdm_bist.sdc constraints/clary_bdm_ports.tcl $(BUILD)/final/clary_bdm.odb $<,$(PDK_ROOT) $(PLATFORM_DIR))
+
+$(BUILD)/views/clary_bdm.lef: $(STAMPS)/7_views.sha
+	$(call run_stage,7_views,openroad -no_init -exit flow/views.tcl)
+	$(call run_stage,check_views,openroad -no_init -exit flow/check_views.tcl)
+
+check-views:
+	$(call run_stage,check_views,openroad -no_init -exit flow/check_views.tcl)
+
 check-floorplan: $(BUILD)/3_2_place.odb
 	$(call run_stage,check_floorplan,openroad -no_init -exit flow/check_floorplan.tcl)
 	@cat $(BUILD)/reports/check_floorplan.txt
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/*.odb $(BUILD)/*.sdc \
-	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v
+	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v $(BUILD)/final $(BUILD)/views
 
 # continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test xcheck scan mbist signoff
+.PHONY: ci test xcheck scan mbist check-chip pinout signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
@@ -134,6 +148,15 @@ scan: $(BUILD)/3_2_place.odb
 # march c- through the tap, fault-free and with a fault in each sram
 mbist:
 	tests/mbist/run.sh
+
+# clock insertion, utilization, clock-gate share, pinout and signal layers of the finished chip
+check-chip: $(BUILD)/final/clary_bdm.gds
+	tests/chip/run.sh --db $(BUILD)/final/clary_bdm.odb
+	python3 flow/check_layers.py $(BUILD)/final/clary_bdm.def --report $(BUILD)/reports/check_layers.txt
+
+# the pinout table of doc/pinout.rst, from the finished chip
+pinout: $(BUILD)/final/clary_bdm.gds
+	CHECK_DB=$(BUILD)/final/clary_bdm.odb PINOUT_FILE=doc/pinout.rst openroad -no_init -exit flow/write_pinout.tcl
 
 ci: test xcheck mbist place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early

@@ -168,6 +168,36 @@ two TCK cycles to reach the register, and such a mutant passed. The faults rely
 on the signal names of the kit's behavioural model, and there is one fault at a
 time, with no address decoder fault.
 
+``tests/chip/run.sh`` (``make check-chip``) measures the finished chip for the
+targets that the sign-off command does not judge. At the slow corner with the
+extracted parasitics and the late derate, it reads the rising-edge clock
+arrival at every CLK sink from the ``in_clk`` port, the board's driver
+included, and fails above 3.5 ns. It reports the SRAM clock lead against the
+flops' mean arrival and the arrival spread of the sample and output registers.
+It counts standard cells and macros against the core (52% within 2 points),
+checks that the core is square, traces every CLK flop's clock back through
+buffers to a clock gate (at least 90%), and compares doc/pinout.rst, the
+interface document and the pad placement rules with the database. The falling
+edge reaches 3.57 ns at the slow corner, and no CLK register uses it. The
+check failed, as it should, on database copies with the clock root changed to a
+delay cell, with six unit clock gates bypassed, with the macros removed and with
+three pads exchanged across edges, and with tightened limits.
+
+``flow/check_layers.py`` (also in ``make check-chip``) reads the final DEF and
+fails if any signal or clock wire reaches above Metal5, or if a signal port is
+not on a bond pad. It failed, as it should, with the limit set to Metal4 and on
+a DEF with one port moved off its pad.
+
+``flow/check_views.tcl`` (``make views``) reads every hand-off view back: the
+LEF against the netlist's ports, the timing netlist linked against the kit's
+Liberty at all three corners, each model Liberty, each corner's SPEF with
+nothing unannotated beyond the clock tree's dummy loads and the bond pads'
+nets, and each mode's SDC. It also fails when the clock tree delay of the
+models does not fall from slow to typical to fast. It failed, as it should, on
+view sets with a missing model, a truncated GDS and Liberty, a renamed LEF pin,
+a net removed from one SPEF, a misspelled pin in one SDC and a fast model
+carrying the slow delays.
+
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 

@@ -1,0 +1,62 @@
+# usage: FAULT=slow_root|ungated|no_macros|swapped_pads FAULT_SOURCE=X.odb FAULT_TARGET=Y.odb openroad -no_init -exit tests/chip/plant_fault.tcl
+read_db $::env(FAULT_SOURCE)
+set block [ord::get_db_block]
+
+proc instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+switch $::env(FAULT) {
+    slow_root {
+        # a delay cell in place of the tree's root buffer, with the net names kept for the parasitics
+        [instance clkbuf_root] swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    }
+    ungated {
+        # loads of the unit gates moved onto their ungated clock
+        foreach unit {writer estimator lane0 lane1 lane2 lane3} {
+            set gate [instance u_core.u_cg_$unit.u_gate]
+            set clock [[$gate findITerm CLK] getNet]
+            foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                $iterm disconnect
+                $iterm connect $clock
+            }
+        }
+    }
+    no_macros {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+    swapped_pads {
+        # in_clk off the middle of the west edge, and a west input pad traded with an east output pad
+        foreach {first second} {u_pad_in_clk u_pad_in_i_7 u_pad_in_q_0 u_pad_out_soft_8} {
+            foreach prefix {"" IO_BOND_} {
+                set a [instance $prefix$first]
+                set b [instance $prefix$second]
+                lassign [$a getLocation] ax ay
+                lassign [$b getLocation] bx by
+                set status [$a getPlacementStatus]
+                $a setPlacementStatus PLACED
+                $b setPlacementStatus PLACED
+                set a_orient [$a getOrient]
+                $a setOrient [$b getOrient]
+                $b setOrient $a_orient
+                $a setLocation $bx $by
+                $b setLocation $ax $ay
+                $a setPlacementStatus $status
+                $b setPlacementStatus $status
+            }
+        }
+    }
+    default {
+        error "unknown fault $::env(FAULT)"
+    }
+}
+write_db $::env(FAULT_TARGET)
