@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+size = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 platform = os.environ["PLATFORM_DIR"]
 
 options = db.LoadLayoutOptions()
@@ -24,5 +25,6 @@ view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 view.set_config("background-color", "#000000")
 view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.zoom_fit()
-view.save_image(png_file, 1600, 1600)
+view.save_image(png_file, size, size)
