@@ -131,7 +131,7 @@ clean:
 	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v $(BUILD)/final $(BUILD)/views
 
 # continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test xcheck scan mbist check-chip pinout signoff
+.PHONY: ci test xcheck scan mbist check-chip pinout power signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
@@ -153,6 +153,10 @@ mbist:
 check-chip: $(BUILD)/final/clary_bdm.gds
 	tests/chip/run.sh --db $(BUILD)/final/clary_bdm.odb
 	python3 flow/check_layers.py $(BUILD)/final/clary_bdm.def --report $(BUILD)/reports/check_layers.txt
+
+# standard-cell power of three bench runs on the routed netlist, and idle SRAM enables
+power: $(BUILD)/final/clary_bdm.gds
+	tests/power/run.sh --netlist $(BUILD)/final/clary_bdm.v --spef $(BUILD)/final/clary_bdm.spef
 
 # the pinout table of doc/pinout.rst, from the finished chip
 pinout: $(BUILD)/final/clary_bdm.gds

@@ -198,6 +198,25 @@ view sets with a missing model, a truncated GDS and Liberty, a renamed LEF pin,
 a net removed from one SPEF, a misspelled pin in one SDC and a fast model
 carrying the slow delays.
 
+``tests/power/run.sh`` (``make power``) measures the power ratios on the
+routed netlist. Verilator simulates the unchanged testbench on the netlist in
+the ``workload``, ``quarter`` and ``idle`` runs, each of which must report
+BENCH PASS, with zero-delay cell models written from the kit's Liberty
+functions, since Verilator cannot run the kit's Verilog cell models. A fourth
+run (``mbist``) only shows that the BIST enable probes toggle. OpenSTA then
+reports power at the typical corner with the final SPEF from the activity of
+each window. The windows are four slots of 4,608 cycles at full load from the
+first sample of the second burst, one four-slot period in the quarter run, and
+three slots of the idle run after its opening register reads, in which no
+``in_valid`` cycle and no SCK edge may fall. The same script checks that
+``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` of every macro stay low in the idle
+window and that each of them toggles in the workload or MBIST run. The check
+failed, as it should, on a netlist with one soft-output flop's D tied low, with
+tightened limits, on power reports with a missing row or a wrong annotation
+count, on an idle activity file with a forced ``A_MEN`` pulse, and with the
+idle and workload activity files exchanged. Glitch power is not counted, since
+the simulation has no delays.
+
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 
