@@ -165,8 +165,23 @@ pinout: $(BUILD)/final/clary_bdm.gds
 ci: test xcheck mbist place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off of the finished chip, with the project's own scripts on the final netlist
-signoff: $(BUILD)/final/clary_bdm.gds
-	tests/scan/run.sh --db $(BUILD)/final/clary_bdm.odb
-	tests/xcheck/run.sh --netlist $(BUILD)/final/clary_bdm.v
-	signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole
+# the whole sign-off of the finished chip and the project's own scripts on it; every step runs, and
+# the target fails if any of them failed
+SIGNOFF_ARGS ?=
+FINAL := $(BUILD)/final/clary_bdm
+
+signoff: $(FINAL).gds views
+	@failed=""; \
+	for step in "tests/scan/run.sh --db $(FINAL).odb" \
+	    "tests/xcheck/run.sh --netlist $(FINAL).v" \
+	    "tests/mbist/run.sh --netlist $(FINAL).v" \
+	    "tests/chip/run.sh --db $(FINAL).odb" \
+	    "python3 flow/check_layers.py $(FINAL).def --report $(BUILD)/reports/check_layers.txt" \
+	    "tests/power/run.sh --netlist $(FINAL).v --spef $(FINAL).spef" \
+	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
+	    "python3 flow/ir_map.py $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png"; do \
+	    echo "== $$step"; \
+	    $$step || failed="$$failed|$$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps: $$failed"; exit 1; fi; \
+	echo "every step of make signoff ran and passed"
