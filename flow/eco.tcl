@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routing.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 
@@ -91,22 +92,6 @@ foreach net [lsort -unique $touched_nets] {
 }
 global_route -end_incremental
 
-set route_options [list -output_drc $reports/eco_route_drc.rpt -output_maze $build/objects/eco_maze.log \
-    -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_options
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route {*}$route_options
-    incr antenna_rounds
-}
-check_antennas -report_file $reports/eco_antennas.txt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
+route_and_fill eco_route
 
 save_stage 5_3_eco
