@@ -103,7 +103,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 	$(call run_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
 
 $(STAMPS)/6_finish.sha: $(BUILD)/5_3_eco.odb FORCE
-	$(call hash_inputs,flow/setup.tcl flow/finish.tcl flow/corner_timing.tcl flow/merge_gds.py flow/layout_image.py $(SDC_FILES) $<,$(PLATFORM_DIR))
+	$(call hash_inputs,flow/setup.tcl flow/finish.tcl flow/corner_timing.tcl flow/merge_gds.py flow/seal_fill.py flow/layout_image.py $(SDC_FILES) $<,$(PLATFORM_DIR))
 
 $(BUILD)/final/clary_bdm.gds: $(STAMPS)/6_finish.sha
 	$(call run_stage,6_finish,openroad -no_init -exit flow/finish.tcl)

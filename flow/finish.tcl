@@ -9,7 +9,11 @@ file mkdir $final
 write_db $final/clary_bdm.odb
 write_def $final/clary_bdm.def
 write_verilog $final/clary_bdm.v
-exec python3 flow/merge_gds.py $final/clary_bdm.def $final/clary_bdm.gds >@ stdout 2>@ stderr
+exec python3 flow/merge_gds.py $final/clary_bdm.def $final/clary_bdm_unfilled.gds >@ stdout 2>@ stderr
+
+# seal ring and fill, with the kit's seal ring cell, which needs its klayout setup
+exec env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+    -r flow/seal_fill.py -rd gds_in=$final/clary_bdm_unfilled.gds -rd gds_out=$final/clary_bdm.gds >@ stdout 2>@ stderr
 exec python3 flow/layout_image.py $final/clary_bdm.def $final/clary_bdm.png >@ stdout 2>@ stderr
 
 # parasitics of the routed wires for both corners
