@@ -220,8 +220,25 @@ the simulation has no delays.
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 
+``flow/seal_fill.py`` (in the finish stage) checks the density of every fill
+layer over the die and in 800 um windows at a step of 400 um, as the kit's
+density deck takes them, and writes no GDS when one is out of limits. It failed,
+as it should, on a layout with a large Metal5 plate added, on a layout without
+the ``clary_bdm`` cell and without the kit's KLayout setup.
+
 Not covered
 -----------
 
-The scan shift simulation has run on the placed netlist only, since no
-routed netlist exists yet.
+The power and MBIST netlist simulations and the scan shift simulation have no
+delays, so they cannot see a glitch, the order of two neighbouring flops or a
+hold problem. The timing extraction reads the layout database, which has no
+metal fill, so the coupling of fill shapes to wires (0.43 um from Metal2 and
+Metal3 wires at the closest) is not in the timing figures. The fill's density
+margins are thin on GatPoly (1.0 point above its minimum), Activ (2.9 points)
+and the weakest Metal3 window (2.8 points), so a changed layout can stop the
+finish stage on its own density check. The kit's antenna deck in its stricter
+form, which counts a gate as unprotected when only a higher metal joins its
+diode, finds 16 gates inside the SRAMs over the ratio of 200 (242 to 253)
+on the eco_01 layout, behind macro inputs whose nets carry no diode. The
+macro's abstract has no antenna figures, so neither the router's check nor the
+sign-off sees them.

@@ -16,6 +16,7 @@ place_01    4c6e93f  placement  -0.001   -0.001   \-      \-        \-      1,35
 route_01    3e04b05  routed     +1.241   0        +0.063  0         0       1,413,557        route_01.rst
 signoff_01  3e04b05  sign-off   +0.978   0        +0.066  0         55,585  1,413,557        signoff_01.rst
 eco_01      435a8d0  ECO        +1.241   0        +0.063  0         0       1,413,790        eco_01.rst
+signoff_02  38a7c71  sign-off   +0.978   0        +0.066  0         0       1,413,790        signoff_02.rst
 ==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 The area counts standard cells and macros (48.7% of the core placed, 51% routed).

@@ -20,8 +20,11 @@ Total                 52,982          3,700       32,000
 ====================  ==============  =====  ===========
 
 The sign-off size check counts 52,970 logic cells (buffers and ties aside)
-against its bar of 96,000. 3,559 of the 3,700 flops (96.2%) sit behind clock
-gates.
+against its bar of 96,000. The synthesis count gave 3,559 of the 3,700 flops
+(96.2%) behind clock gates, but it counts every flop on the CLK net, the 24
+ungated ones included. The clock-gate check of ``make check-chip``, which
+traces each clock pin back to a gate, finds 3,535 (95.5% of all flops) on the
+routed chip of eco_01.
 
 The plan sets LANES to 4 or 2, whichever comes nearest the estimate of 32,000
 cells. Two lanes would remove about 15,000 cells and give about 38,000, which is
