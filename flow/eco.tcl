@@ -37,11 +37,36 @@ foreach name $macro_pins {
     incr index
 }
 
-# the buffers go onto the nearest row below or above the pin, and the legalizer makes room for them;
+# a diode beside every macro input, since the macro's abstract carries no antenna figures, and the kit's deck
+# counts the gates inside the macro against the wires outside it
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 4000 : [$box yMax] + 4000}]
+        set diode [odb::dbInst_create $block $diode_master eco_macro_diode_$index]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "$index macro inputs get a diode"
+
+# the buffers and diodes go onto the nearest row below or above the pin, and the legalizer makes room for them;
 # with the other cells locked it moved nothing, so every cell it moves has its nets rerouted
 set rows [$block getRows]
 foreach inst [$block getInsts] {
-    if {![string match eco_macro_buf_* [$inst getName]]} {
+    if {![string match eco_macro_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -73,7 +98,7 @@ check_placement -verbose
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match eco_macro_buf_* $name] || [dict get $before $name] ne [$inst getLocation]} {
+    if {[string match eco_macro_* $name] || [dict get $before $name] ne [$inst getLocation]} {
         lappend moved $name
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
