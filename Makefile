@@ -131,7 +131,7 @@ clean:
 	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v $(BUILD)/final $(BUILD)/views
 
 # continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test xcheck scan mbist check-chip pinout power signoff
+.PHONY: ci test xcheck scan mbist check-chip pinout power antenna signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
@@ -158,6 +158,10 @@ check-chip: $(BUILD)/final/clary_bdm.gds
 power: $(BUILD)/final/clary_bdm.gds
 	tests/power/run.sh --netlist $(BUILD)/final/clary_bdm.v --spef $(BUILD)/final/clary_bdm.spef
 
+# the kit's antenna deck, counting a diode only where it joins the gate below the checked metal
+antenna: $(BUILD)/final/clary_bdm.gds
+	tests/antenna/run.sh
+
 # the pinout table of doc/pinout.rst, from the finished chip
 pinout: $(BUILD)/final/clary_bdm.gds
 	CHECK_DB=$(BUILD)/final/clary_bdm.odb PINOUT_FILE=doc/pinout.rst openroad -no_init -exit flow/write_pinout.tcl
@@ -178,6 +182,7 @@ signoff: $(FINAL).gds views
 	    "tests/chip/run.sh --db $(FINAL).odb" \
 	    "python3 flow/check_layers.py $(FINAL).def --report $(BUILD)/reports/check_layers.txt" \
 	    "tests/power/run.sh --netlist $(FINAL).v --spef $(FINAL).spef" \
+	    "tests/antenna/run.sh --gds $(FINAL)_unfilled.gds" \
 	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
 	    "python3 flow/ir_map.py $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png"; do \
 	    echo "== $$step"; \

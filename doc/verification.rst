@@ -217,6 +217,15 @@ count, on an idle activity file with a forced ``A_MEN`` pulse, and with the
 idle and workload activity files exchanged. Glitch power is not counted, since
 the simulation has no delays.
 
+``tests/antenna/run.sh`` (``make antenna``) runs the kit's antenna deck from a
+copy, made in the build folder, that counts a gate's ratio only where no diode
+is joined to it below the metal checked, since the kit's deck accepts a diode
+that only a higher metal joins. The SRAMs' abstract carries no antenna figures,
+so this is the only check that sees the gates inside them. It failed, as it
+should, on the eco_01 layout, whose SRAM inputs had no diodes (74 markers at 16
+gates, cumulative ratios of 242 to 253 against 200), and fails when the kit's
+deck no longer has the lines that the copy changes.
+
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 
@@ -236,9 +245,4 @@ metal fill, so the coupling of fill shapes to wires (0.43 um from Metal2 and
 Metal3 wires at the closest) is not in the timing figures. The fill's density
 margins are thin on GatPoly (1.0 point above its minimum), Activ (2.9 points)
 and the weakest Metal3 window (2.8 points), so a changed layout can stop the
-finish stage on its own density check. The kit's antenna deck in its stricter
-form, which counts a gate as unprotected when only a higher metal joins its
-diode, finds 16 gates inside the SRAMs over the ratio of 200 (242 to 253)
-on the eco_01 layout, behind macro inputs whose nets carry no diode. The
-macro's abstract has no antenna figures, so neither the router's check nor the
-sign-off sees them.
+finish stage on its own density check. 
