@@ -45,7 +45,7 @@ status=$?
 grep -q "Executing rule Ant.i" "$out/antenna.log" || fail "the deck did not reach its last rule, see $out/antenna.log"
 [ -f "$out/antenna.lyrdb" ] || fail "no report $out/antenna.lyrdb"
 
-python3 - "$out/antenna.lyrdb" <<'PYTHON' || exit 1
+python3 - "$out/antenna.lyrdb" <<'PYTHON'
 import collections
 import re
 import sys
