@@ -17,6 +17,7 @@ route_01    3e04b05  routed     +1.241   0        +0.063  0         0       1,41
 signoff_01  3e04b05  sign-off   +0.978   0        +0.066  0         55,585  1,413,557        signoff_01.rst
 eco_01      435a8d0  ECO        +1.241   0        +0.063  0         0       1,413,790        eco_01.rst
 signoff_02  38a7c71  sign-off   +0.978   0        +0.066  0         0       1,413,790        signoff_02.rst
+signoff_03  01ddb14  sign-off   +1.007   0        +0.062  0         0       1,417,883        signoff_03.rst
 ==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 The area counts standard cells and macros (48.7% of the core placed, 51% routed).

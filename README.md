@@ -9,14 +9,14 @@ of four banks, four demodulator lanes, an estimator, an SPI register file and an
 IEEE 1149.1 TAP with scan and memory BIST, on one 100 MHz core clock. The chip
 is implemented flat as the level `clary_bdm`.
 
-![Routed chip, run signoff_02](runs/images/signoff_02.png)
+![Routed chip, run signoff_03](runs/images/signoff_03.png)
 
 The chip is not signed off. The release run signoff_02 (`make signoff` from a
-clean checkout at commit 38a7c71) builds the GDS with seal ring and fill, the
-hand-off views and every own script, and all of them pass. The whole sign-off
-run passes every check but two. The record check failed only on a stale
-pending row for the missing runs/signoff.csv, which the run itself wrote, and
-`routing` fails its top_layer item
+clean checkout at commit 38a7c71) built the GDS with seal ring and fill, the
+hand-off views and every own script, and signoff_03 repeated it from the ECO
+stage on with diodes at the SRAM inputs (commit 01ddb14). Every own script
+passes, and the whole sign-off run passes every check but one: `routing` fails
+its top_layer item
 because it counts the 48 bond pads, the chip's signal ports, as signal nets on
 TopMetal2. That is a limit of the command for a chip with a pad ring, listed in
 signoff/pending as a tool row, and the project's own layer check
@@ -27,30 +27,31 @@ Metal5, and every signal port sits on a bond pad.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst interval | 4,608 cycles | 4,608, every burst accepted and bit-exact | bench `test=workload`, signoff_02 |
-| Latency, last sample to first soft word | at most 2,250 cycles | 2,214 | bench `test=workload`, signoff_02 |
-| Bit-exact output against the model | all words | 16,384 of 16,384 words (8 bursts) | bench `test=workload`, signoff_02 |
+| Burst interval | 4,608 cycles | 4,608, every burst accepted and bit-exact | bench `test=workload`, signoff_03 |
+| Latency, last sample to first soft word | at most 2,250 cycles | 2,214 | bench `test=workload`, signoff_03 |
+| Bit-exact output against the model | all words | 16,384 of 16,384 words (8 bursts) | bench `test=workload`, signoff_03 |
 | Symbol error rate at 10 dB Es/N0 | stated | 1.5e-3 (ideal QPSK 1.6e-3) | tests/cases/workload_summary.txt |
 | Standard cells | about 32,000 (ceiling 64,000) | 52,970 logic cells, open in signoff/pending | synth_01 |
-| Setup and hold, every mode, slow, typical and fast | no negative slack, 5% OCV, 0.3 ns and 50 ps uncertainty | met; func +0.978 ns setup, +0.066 ns hold | signoff_02 |
-| Slew, capacitance and fanout | kit limits | met, SRAM inputs repaired by the ECO stage | eco_01, signoff_02 |
-| Clock insertion from the CLK pad | at most 3.5 ns | 2.97 ns (slow corner, extracted, from the `in_clk` port) | `make check-chip`, signoff_02 |
-| SRAM clock lead | about 0.9 ns | 0.77 ns, open in signoff/pending | `make check-chip`, signoff_02 |
-| Flops behind clock gates | at least 90% | 95.5% of all 3,700 flops (99.3% of CLK flops) | `make check-chip`, signoff_02 |
-| Core | square, 52% utilization | 1,665 um square, 50.9% routed | `make check-chip`, signoff_02 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond pads are TopMetal2 | `flow/check_layers.py`, signoff_02 |
-| Standard-cell power at full load | measured | 36.9 mW (typical corner, steady state) | `make power`, signoff_02 |
-| Idle power | at most 15% of full load | 2.9% (1.06 mW) | `make power`, signoff_02 |
-| One burst in four slots | at most 40% of full load | 28.3% (10.4 mW) | `make power`, signoff_02 |
-| SRAMs while idle | none enabled | none enabled | `make power`, signoff_02 |
-| Static IR drop | at most 1.6% per rail at full load (2% at 1.25 times) | 0.35% VDD, 0.36% VSS | signoff_02 |
-| DRC with seal ring and fill | no violation | none (kit deck with density rules) | signoff_02 |
-| LVS | clean | clean, 25 of 25 items | signoff_02 |
-| Scan | 16 chains, west to east, shift on the final netlist | 16 chains of 222 to 223 flops, shift passes | `tests/scan/run.sh`, signoff_02 |
-| Memory BIST on the final netlist | passes through the TAP | passes, and each of eight faulty macros is found | `tests/mbist/run.sh`, signoff_02 |
-| Control outputs after reset | never unknown | none unknown (four-state, final netlist) | `tests/xcheck/run.sh`, signoff_02 |
+| Setup and hold, every mode, slow, typical and fast | no negative slack, 5% OCV, 0.3 ns and 50 ps uncertainty | met; func +1.007 ns setup, +0.062 ns hold | signoff_03 |
+| Slew, capacitance and fanout | kit limits | met, SRAM inputs repaired by the ECO stage | eco_01, signoff_03 |
+| Antenna ratios | kit rules | met, also with the kit's deck counting only diodes joined below the checked metal | `tests/antenna/run.sh`, signoff_03 |
+| Clock insertion from the CLK pad | at most 3.5 ns | 2.95 ns (slow corner, extracted, from the `in_clk` port) | `make check-chip`, signoff_03 |
+| SRAM clock lead | about 0.9 ns | 0.77 ns, open in signoff/pending | `make check-chip`, signoff_03 |
+| Flops behind clock gates | at least 90% | 95.5% of all 3,700 flops (99.3% of CLK flops) | `make check-chip`, signoff_03 |
+| Core | square, 52% utilization | 1,665 um square, 51.1% routed | `make check-chip`, signoff_03 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond pads are TopMetal2 | `flow/check_layers.py`, signoff_03 |
+| Standard-cell power at full load | measured | 36.9 mW (typical corner, steady state) | `make power`, signoff_03 |
+| Idle power | at most 15% of full load | 2.9% (1.06 mW) | `make power`, signoff_03 |
+| One burst in four slots | at most 40% of full load | 28.3% (10.4 mW) | `make power`, signoff_03 |
+| SRAMs while idle | none enabled | none enabled | `make power`, signoff_03 |
+| Static IR drop | at most 1.6% per rail at full load (2% at 1.25 times) | 0.35% VDD, 0.36% VSS | signoff_03 |
+| DRC with seal ring and fill | no violation | none (kit deck with density rules) | signoff_03 |
+| LVS | clean | clean, 25 of 25 items | signoff_03 |
+| Scan | 16 chains, west to east, shift on the final netlist | 16 chains of 222 to 223 flops, shift passes | `tests/scan/run.sh`, signoff_03 |
+| Memory BIST on the final netlist | passes through the TAP | passes, and each of eight faulty macros is found | `tests/mbist/run.sh`, signoff_03 |
+| Control outputs after reset | never unknown | none unknown (four-state, final netlist) | `tests/xcheck/run.sh`, signoff_03 |
 | Line and branch coverage | at least 90% | 99.2% and 98.7% | `make test` |
-| Mutants | the command's bars | pass, 4 survivors listed in doc/verification.rst | signoff_02 |
+| Mutants | the command's bars | pass, 4 survivors listed in doc/verification.rst | signoff_03 |
 
 ## RTL freeze
 
@@ -58,8 +59,8 @@ The RTL is frozen at commit 938e182, the RTL of every run since synth_01. The
 outline that it fixes is a core of 1,665.12 um by 1,666.98 um at (380.16,
 381.78) and a die of 2,429 um square. The core was sized at first placement
 for 52% utilization of the routed chip, counting standard cells and macros.
-The routed chip measures 50.9% (776,400 um2 of standard cells and 637,390 um2
-of macros in 2,775,722 um2 of core, run signoff_02). A later RTL change needs a
+The routed chip measures 51.1% (780,493 um2 of standard cells and 637,390 um2
+of macros in 2,775,722 um2 of core, run signoff_03). A later RTL change needs a
 reason from a report, a review or a failing test.
 
 ## Closed and open
@@ -73,14 +74,12 @@ the testbench with eleven runs; the constraints for `func`, `shift` and
 `bist`; the flow from synthesis through the ECO stage to the GDS with seal ring
 and fill; the hand-off views; and the own scripts for scan, four-state
 simulation, memory BIST, clock insertion, utilization, clock gates, pinout,
-signal layers, power and idle SRAMs.
+signal layers, power, idle SRAMs and antennas.
 
 Open items stand in signoff/pending with their figures: the routing check's
 count of the bond pads (a tool row), the cell count against the estimate of
 32,000, the unit placement regions that the global placer does not honour,
-the SRAM clock lead of 0.77 ns against the planned 0.9 ns, and antenna ratios of
-242 to 253 at gates inside the SRAMs (limit 200) that the kit's antenna deck
-finds when it is run in its stricter form, which the sign-off does not use.
+and the SRAM clock lead of 0.77 ns against the planned 0.9 ns.
 
 ## Tools
 
@@ -119,6 +118,7 @@ sign-off run, most of it in DRC.
 | `make xcheck`, `make mbist`, `make scan`, `make check-floorplan` | the four-state simulation, the MBIST bench, the scan shift simulation and the floorplan check |
 | `make check-chip` | clock insertion, routed utilization, clock-gate share, the pinout table and the signal layers of the finished chip |
 | `make power` | the three power runs on the routed netlist and the idle SRAM enables |
+| `make antenna` | the kit's antenna deck, counting a diode only where it joins the gate below the checked metal |
 | `make pinout` | writes doc/pinout.rst from the finished chip |
 
 `python3 model/gen_cases.py` writes the test vectors and `--check` compares
