@@ -8,10 +8,10 @@ the hub's decoder. For every burst the chip estimates frequency, phase and gain
 from the superimposed pilot and delivers 4-bit soft decisions for I and Q.
 
 The chip is built in IHP SG13G2 as one flat level, ``clary_bdm``. It contains a
-ring of 66 pads, eight RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs and about 32,000
-standard cells, and runs on one 100 MHz core clock. Everything seen at the
-ports and registers is specified in the interface specification (Clary-BDM
-interface). This document gives the function, the arithmetic and the
+ring of 66 pads, eight RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs and about 42,000
+standard cells with two lanes, and runs on one 100 MHz core clock. Everything
+seen at the ports and registers is specified in the interface specification
+(Clary-BDM interface). This document gives the function, the arithmetic and the
 implementation.
 
 
@@ -20,7 +20,7 @@ Function
 
 Samples enter on the west edge, one per cycle of ``in_clk`` while ``in_valid``
 is high. A burst is 4,096 consecutive valid samples. The burst writer stores
-sample n in lane bank n mod 4, word n div 4, of the buffer being filled. As it
+sample n in bank n mod 4, word n div 4, of the buffer being filled. As it
 writes, it correlates the samples with the pilot over each 256-symbol segment,
 and when a segment ends it adds the product of that segment's correlation with
 the conjugate of the previous one to a running frequency sum. The chip has two
@@ -35,24 +35,31 @@ burst is always in flight, and this rule is what keeps the output bit-exact
 with the reference model.
 
 After a burst's last sample the estimator derives the initial frequency, phase
-and gain from the context and then runs three passes over the stored burst.
+and gain from the context and then runs three passes over the stored burst. The
+passes are made by LANES lanes, 2 in the chip as built and 4 in the other
+supported configuration. A refinement pass takes LANES symbols per cycle and
+the output pass two.
 
-============  =================  ===========  ==================================
-Pass          Symbols per cycle  Read cycles  Lanes reading
-============  =================  ===========  ==================================
-Refinement 1  4                  1,024        every lane, every cycle
-Refinement 2  4                  1,024        every lane, every cycle
-Output        2                  2,048        lanes 0 and 1, then lanes 2 and 3
-============  =================  ===========  ==================================
+=============  =====  ===========  =================================
+Pass           LANES  Read cycles  Lanes reading
+=============  =====  ===========  =================================
+Refinement 1   2      2,048        both lanes, every cycle
+Refinement 2   2      2,048        both lanes, every cycle
+Output         2      2,048        both lanes, every cycle
+Refinement 1   4      1,024        every lane, every cycle
+Refinement 2   4      1,024        every lane, every cycle
+Output         4      2,048        lanes 0 and 1, then lanes 2 and 3
+=============  =====  ===========  =================================
 
 In a refinement pass each lane derotates its symbols by the current frequency
 and phase, removes the pilot, decides the QPSK symbol, subtracts the decided
-data and correlates the residual with the pilot. A segment spans 64 read cycles
-in every lane at once, so the estimator adds the four lane results as each
-segment ends and keeps running sums for the frequency and phase updates. At the
-end of a pass only the last segment and the angle, magnitude and gain
-calculations remain. In the output pass the lanes produce soft values and the
-packer sends two symbols per cycle to the east edge.
+data and correlates the residual with the pilot. A segment spans 256/LANES read
+cycles (128 with two lanes) in every lane at once, so the estimator adds the
+LANES lane results as each segment ends and keeps running sums for the
+frequency and phase updates. At the end of a pass only the last segment and the
+angle, magnitude and gain calculations remain. In the output pass the lanes
+produce soft values and the packer sends two symbols per cycle to the east
+edge.
 
 Frequency comes from the phase progression between consecutive segment
 correlations, and phase and gain from their sum. The coarse correlations are
@@ -101,9 +108,9 @@ b[2] and so on. Symbol n uses two of them::
     ci[n] = (b[2n]   == 1) ? -1 : +1
     cq[n] = (b[2n+1] == 1) ? -1 : +1
 
-A seed of 0 is legal and gives ci = cq = +1 for every symbol. A lane generator
-advances 8 steps per word read. Lane k takes symbol 4w + k of word w, that is
-bits b[8w + 2k] and b[8w + 2k + 1].
+A seed of 0 is legal and gives ci = cq = +1 for every symbol. A lane's
+generator advances 2*LANES steps per read. Read t of lane k takes symbol
+n = LANES*t + k, that is bits b[2n] and b[2n + 1].
 
 Coarse correlation
 ~~~~~~~~~~~~~~~~~~
@@ -211,14 +218,18 @@ During a pass w, phi, pa, da and the soft gain gs are fixed. For symbol n::
     u.re = e.re*ci[n] + e.im*cq[n]               (residual times conj(pilot))
     u.im = e.im*ci[n] - e.re*cq[n]
 
-The lane accumulates its phase. It starts at phi + k*w and adds 4*w per word,
-which gives the same th modulo 2^24.
+Lane k accumulates its phase. It starts at phi + k*w and adds LANES*w per
+read, which gives the same th modulo 2^24.
 
-In a refinement pass the residual is summed per segment. Each lane sums its 64
-symbols of the segment, and the estimator adds the four lanes as the segment
-ends::
+In a refinement pass the residual is summed per segment. Lane k sums u over
+its 256/LANES symbols of the segment (those with n mod LANES = k), and the
+estimator adds the LANES lane sums as the segment ends::
 
-    R[s] = sum of u over the 256 symbols of segment s
+    L[k][s] = sum of u over the symbols n of segment s with n mod LANES = k
+    R[s]    = sum of L[k][s] for k = 0 .. LANES-1
+            = sum of u over the 256 symbols of segment s
+
+Both sums are exact, so R[s] does not depend on the lane count.
 
 In the output pass the soft values are::
 
@@ -261,11 +272,23 @@ subtracted when phi is updated, so phi stays the phase at symbol 0.
 Passes and output order
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In each refinement pass every lane reads word w in read cycle w (w = 0 to
-1023). In the output pass lanes 0 and 1 read word w in cycle 2w, and lanes 2
-and 3 read word w in cycle 2w + 1. Output word m (m = 0 to 2047) carries the
-byte of symbol 2m in bits 7:0 and the byte of symbol 2m + 1 in bits 15:8, so a
-word is {lane 1, lane 0} or {lane 3, lane 2}. Symbols leave in order 0 to 4095.
+A lane serves 4/LANES banks. Read t of lane k (t = 0 to 4096/LANES - 1) takes
+word t div (4/LANES) of bank k + LANES*(t mod (4/LANES)), which holds symbol
+n = LANES*t + k, so lane k processes symbols k, k + LANES, k + 2*LANES and so on
+in order. With two lanes lane 0 reads banks 0 and 2 in alternate reads and lane
+1 banks 1 and 3. With four lanes lane k reads bank k, word t in read t.
+
+In each refinement pass every lane makes read t in cycle t. In the output pass
+with two lanes both lanes make read t in cycle t. With four lanes lanes 0 and 1
+make read t in cycle 2t, and lanes 2 and 3 in cycle 2t + 1. Either way the
+output pass delivers two symbols per cycle. Output word m (m = 0 to 2047)
+carries the byte of symbol 2m in bits 7:0 and the byte of symbol 2m + 1 in
+bits 15:8, so a word is {lane 1, lane 0}, and with four lanes {lane 1, lane 0}
+and {lane 3, lane 2} in turn. Symbols leave in order 0 to 4095.
+
+In the output pass a lane forms soft_i and soft_q of a symbol in the same
+cycle, with one soft multiplier for each, because with two lanes it reads a
+new symbol every cycle. The four-lane configuration uses the same lane.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -289,7 +312,8 @@ y                      signed 13 bits per part   511/32 times the sample LSB
 z                      signed 14 bits per part   as y
 e                      signed 18 bits per part   as y
 u                      signed 19 bits per part   as y
-R[s]                   signed 27 bits per part
+L[k][s]                signed 26 bits per part   as y; 25 bits at LANES = 4
+R[s]                   signed 27 bits per part   as y
 B                      signed 16 bits per part   R[s] / 256
 Fr                     signed 36 bits per part
 R                      signed 31 bits per part
@@ -303,6 +327,34 @@ soft_i, soft_q         signed 4 bits             -8 to 7
 
 The widths of z, e and u follow from their full ranges. With the default scale
 of 4.0, a data point of nominal amplitude gives soft values of plus or minus 4.
+
+A sum of N terms, each within plus or minus 2^(b-1), fits b + ceil(log2(N))
+bits signed. Each accumulator is given the width that this bound and the range
+of its terms set:
+
+* C: each part of t[n] lies in -254 to 256, which takes 10 bits, and a segment
+  has 256 terms, so 10 + 8 = 18 bits.
+* F: A takes 14 bits, each product 28, the sum of two products 29, and 15
+  terms need 4 more, so 32 bits (15 x 2^27 is below 2^31).
+* u: each part of y lies within plus or minus 4,088 and da is at most 65,535,
+  so each part of e lies within plus or minus 69,623 and of u within plus or
+  minus 139,246, below 2^18, which takes 19 bits.
+* L[k][s]: 256/LANES terms of u, so 19 + log2(256/LANES) bits: 26 with two
+  lanes and 25 with four. 128 terms of 139,246 reach 17.8 M, above the 2^24
+  that 25 bits hold, so with two lanes the 26th bit is needed. A full-scale
+  pilot with PILOT_LEVEL 0xFFF at zero frequency reaches about 135,000 per
+  symbol in refinement 2, and 17.3 M in a lane sum.
+* R[s]: 256 terms of u whatever the lane count, so 19 + 8 = 27 bits. The lanes
+  hand their sums to the estimator sign-extended to 27 bits, and the estimator
+  adds the LANES of them in 27 bits.
+* R: 16 terms of R[s], so 27 + 4 = 31 bits.
+* Fr: B takes 16 bits, each product 32, the sum of two 33, and 15 terms need 4
+  more, so 36 bits.
+* P: each rot[s] part is at most 46,272 in magnitude, 17 bits, and 16 terms
+  need 21 bits. P is given 22, and in the RTL it shares the estimator's 36-bit
+  accumulator with Fr.
+
+Only L[k][s] depends on the lane count.
 
 Pull-in range and performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,9 +376,10 @@ Unit                              Module and instances            Function      
 ================================  ==============================  ================================================  =============
 Input port and burst writer       ``bdm_writer`` (u_writer)       input registers, framing, bank interleave, pilot  2,500
                                                                   generator, coarse correlation, burst contexts
-Lane, four copies                 ``bdm_lane`` (u_lane0 to        own pilot generator, NCO and sine table,          4,500 each
-                                  u_lane3)                        derotator, pilot removal, decision and soft
-                                                                  value, remodulation, residual correlation
+Lane, LANES copies (two built)    ``bdm_lane`` (g_lane[k].u_lane  own pilot generator, NCO and sine table,          4,500 each
+                                  with its clock gate             derotator, pilot removal, decision and two soft
+                                  g_lane[k].u_cg)                 multipliers, remodulation, residual correlation,
+                                                                  read data selection
 Estimator                         ``bdm_estimator``               lane reduction, CORDIC, gain, pass sequencer,     6,000
                                   (u_estimator)                   buffer ownership
 Output packer                     ``bdm_packer`` (u_packer)       lane selection, packing, east output registers    800
@@ -340,41 +393,64 @@ Chip top                          ``clary_bdm``, ``bdm_core``     pad cells, cor
                                   (u_core)
 ================================  ==============================  ================================================  =============
 
-The total is about 32,000 cells. The SRAM wrapper instance u_sram_<bank>_<buffer>
-holds the macro as u_macro. Lane and SRAM instances are written out by name, not
-generated. The shared cores are ``bdm_cordic``, ``bdm_sincos`` and
+The planned total was about 32,000 cells with four lanes. The first synthesis
+counted 52,970 with four lanes, about 7,500 a lane, so the chip is built with
+two lanes and planned at about 40,000 cells. The two-lane synthesis of the RTL
+as it stands counts 41,947 standard cells: 9,649 and 9,882 for the two lanes
+(each with its clock gate), 13,359 for the estimator, 6,677 for the writer, 68
+for the packer, 972 for the register file, 548 for the TAP and MBIST
+controller, 61 for each SRAM wrapper and 309 for the core's memory selection and
+scan output multiplexer. The second soft multiplier costs about 2,000 cells a
+lane, twice the plan's figure. With LANES = 4 the same RTL synthesizes to 61,112
+standard cells.
+
+The SRAM wrapper instance u_sram_<bank>_<buffer> holds the macro as u_macro.
+The eight wrappers are written out by name. The lanes are generated from LANES:
+block g_lane[k] (k = 0 to LANES - 1) holds the lane's clock gate u_cg and the
+lane u_lane. The shared cores are ``bdm_cordic``, ``bdm_sincos`` and
 ``bdm_pilot``. Special cells are used only behind wrappers: ``bdm_clock_gate``
 for sg13g2_slgcp_1 with its test enable, ``bdm_sync`` for a two-flop
 synchronizer and ``bdm_reset_sync`` for reset release with its scan bypass.
 
-Each lane has its own pilot generator, which steps four chips per cycle and
-restarts from the context's seed at every pass, because the writer's generator
-is busy with the next burst while a pass runs.
+Each lane has its own pilot generator, which steps LANES symbols (2*LANES
+generator steps) per read and restarts from the context's seed at every pass,
+because the writer's generator is busy with the next burst while a pass runs.
 
-The lane count LANES is the sizing parameter. It is planned as 4, and the bank
-mapping also supports 2. With two lanes each lane serves two banks, each
+The lane count LANES is a parameter of ``clary_bdm`` and ``bdm_core``, which
+pass it to the lanes, the estimator and the packer. The chip is built with
+LANES = 2, the value that comes nearest the planned size. LANES = 4 is the
+other supported value, and the four-lane chip of the first full pass is on
+record as that configuration. With two lanes each lane serves two banks, each
 refinement pass takes 2,048 read cycles, and the latency bound and the burst
-interval grow by 2,048 cycles. Three lanes would leave one bank without a lane
-and give a fractional pass length, so 3 is not supported. LANES is set after
-the first synthesis to come nearest the planned size, and the synthesis record
-states the value and the cell count.
+interval are 2,048 cycles longer than with four. Three lanes would leave one
+bank without a lane and give a fractional pass length, so 3 is not supported.
+The synthesis record states the value and the cell count.
 
 
 Memories
 --------
 
-Lane k owns bank k, one macro in each buffer, so the eight macros form four
-banks by two buffers. The writer writes one bank per cycle. In a refinement pass
-each lane reads its bank every cycle, and in the output pass every other cycle.
-A buffer is either written or read, never both, so single-port macros serve.
-Macro (bank k, buffer b) takes the writer's write when the write is for buffer
-b and bank k, and otherwise lane k's read when that lane reads buffer b.
+The eight macros form four banks by two buffers. Lane k serves banks
+k + LANES*j (j = 0 to 4/LANES - 1), one macro of each in each buffer: with two
+lanes lane 0 serves banks 0 and 2, the even symbols, and lane 1 banks 1 and 3,
+the odd symbols; with four lanes lane k serves bank k. The writer writes one
+bank per cycle. A lane with two banks reads them in alternate reads. In a
+refinement pass each lane reads every cycle. In the output pass each lane reads
+every cycle with two lanes and every other cycle with four. A buffer is either
+written or read, never both, so single-port macros serve. Macro (bank b,
+buffer x) takes the writer's write when the write is for buffer x and bank b,
+and otherwise the read of lane b mod LANES when that lane reads bank b of
+buffer x. Each macro's read enable and address come from that lane.
 
 The macro is used with A_DLY tied high and A_BM and A_BIST_BM tied to all ones.
 Its read access is 7.1 to 7.3 ns at the slow corner, so DOUT goes straight into
 a register at the macro's pin edge with no logic between. Read data is valid in
-the second cycle after the address. A_MEN is low whenever a macro is neither
-read nor written, so no SRAM is enabled while the chip is idle.
+the second cycle after the address. Each lane selects its word from the DOUT
+registers of its banks' macros. The bank select is delayed by those two cycles.
+The buffer select is the buffer of the pass, which holds from the estimator's
+take of the buffer until after the last word of its output pass has left the
+lanes, so it needs no delay. A_MEN is low whenever a macro is neither read nor
+written, so no SRAM is enabled while the chip is idle.
 
 Each wrapper gates its macro's clock with A_MEN or A_BIST_MEN and drives A_CLK
 and A_BIST_CLK from that one gated clock. The BIST port carries memory BIST
@@ -399,41 +475,55 @@ Burst timing
 ------------
 
 Latency runs from the last sample of a burst at the west pads to its first
-soft word at the east pads. Without contention it is at most 2,250 cycles. The
-turnaround between passes is set by the lane pipeline drain, the four-lane
+soft word at the east pads. Without contention it is at most 4,298 cycles with
+two lanes, which is the four-lane bound of 2,250 plus the 2,048 cycles that the
+two longer refinement passes add, and at most 2,250 with four lanes. The
+turnaround between passes is set by the lane pipeline drain, the lane
 reduction, the estimate and its broadcast to the lanes.
+
+The table is for the chip as built, with two lanes. Cycles count from the edge
+that takes the last sample into the input registers, which is where the
+bench's latency figure starts, and a turnaround counts the cycles without a
+read between two passes, so that the built column adds up to the latency.
 
 =============================================================  ==============  ==============
 Step                                                           Budget, cycles  Built, cycles
 =============================================================  ==============  ==============
-Input pads to the last sample written and F final              4               10
+Input pads to the last sample written and F final              4               9
 Initial estimate, to the first read of refinement 1            72              77
-Refinement 1                                                   1,024           1,024
-Turnaround to the first read of refinement 2                   48              33
-Refinement 2                                                   1,024           1,024
-Turnaround to the first read of the output pass                48              41
-First output read to the first soft word at the east pads      16              about 9
-Total                                                          2,236           2,214
+Refinement 1                                                   2,048           2,048
+Turnaround to the first read of refinement 2                   48              32
+Refinement 2                                                   2,048           2,048
+Turnaround to the first read of the output pass                48              40
+First output read to the first soft word at the east pads      16              7
+Total                                                          4,284           4,261
 =============================================================  ==============  ==============
 
-The built column comes from unit simulation of the writer and estimator, and
-its total is the ``latency_cycles`` figure of the ``test=workload`` bench run.
-The writer forms each segment's frequency product with a serial radix-4
-multiplier in 7 cycles, which is why F is final 10 cycles after the last sample
-rather than 4.
+The built column comes from the ``test=workload`` bench run with the steps
+traced, and its total is that run's ``latency_cycles`` figure. With four lanes
+each refinement pass takes 1,024 read cycles and every other step is the same,
+so the budget is 2,236 cycles and the built latency 2,213. The writer forms
+each segment's frequency product with a serial radix-4 multiplier in 7 cycles,
+which is why F is final 9 cycles after the last sample rather than 4. The
+output step is 7 cycles: two of SRAM read latency, one each for the
+derotation products and the pilot removal, two for the soft multiply and its
+saturation, and one for the packer's output register.
 
 The initial estimate is the longest step because it rotates the 16 coarse
 correlations before adding them. Cycles may be moved between the initial
 estimate and the two turnarounds, as long as the three together take at most
-182 cycles, which keeps the total within 2,250.
+182 cycles (149 as built), which keeps the total within the bound at either
+lane count.
 
-The engine is busy for about 4,300 cycles per burst (the estimate, the three
-passes and the drain). At the rated burst interval of 4,608 cycles, 4,096
-samples and 512 idle cycles, it is free again before the next burst's last
-sample. A burst that completes while the engine is busy waits for it, and its
-latency is then outside the bound. The framing, drop and interrupt rules are
-given in the interface specification (Clary-BDM interface, sections Sample input
-and Interrupt).
+The engine is busy for about 6,300 cycles per burst with two lanes (the
+estimate, the three passes and the drain), and about 4,250 with four. The rated
+burst interval is 6,656 cycles with two lanes, 4,096 samples and 2,560 idle
+cycles, and 4,608 with four, 4,096 samples and 512 idle cycles. At either the
+engine is free again before the next burst's last sample. A burst that
+completes while the engine is busy waits for it, and its latency is then
+outside the bound. The framing, drop and interrupt rules are given in the
+interface specification (Clary-BDM interface, sections Sample input and
+Interrupt).
 
 The testbench prints ``FIGURE burst_interval_cycles N``, the shortest
 start-to-start interval at which all workload bursts were accepted and output,

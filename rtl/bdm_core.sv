@@ -1,4 +1,6 @@
-module bdm_core (
+module bdm_core #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [7:0]  in_i,
@@ -60,10 +62,6 @@ module bdm_core (
   logic        estimator_clk;
   logic        packer_clk;
   logic        mbist_clk;
-  logic        lane0_clk;
-  logic        lane1_clk;
-  logic        lane2_clk;
-  logic        lane3_clk;
 
   logic        writer_busy;
   logic        mem_wr_en;
@@ -105,98 +103,31 @@ module bdm_core (
   logic [15:0] seed;
 
 
-  logic        lane0_busy;
-  logic        lane0_rd_en;
-  logic [9:0]  lane0_rd_addr;
-  logic [15:0] lane0_rd_data;
-  logic [26:0] lane0_seg_re;
-  logic [26:0] lane0_seg_im;
-  logic [7:0]  lane0_soft;
+  // lane k reads banks k, k + LANES and so on, one port bit and data word for each
+  logic [LANES-1:0][4/LANES-1:0]   lane_rd_en;
+  logic [LANES-1:0][9:0]           lane_rd_addr;
+  logic [LANES-1:0][4/LANES-1:0][1:0][15:0] lane_rd_data;
+  logic [LANES-1:0][26:0]          lane_seg_re;
+  logic [LANES-1:0][26:0]          lane_seg_im;
+  logic [LANES-1:0][7:0]           lane_soft;
+  logic [LANES-1:0]                lane_soft_valid;
 
-  logic        lane1_busy;
-  logic        lane1_rd_en;
-  logic [9:0]  lane1_rd_addr;
-  logic [15:0] lane1_rd_data;
-  logic [26:0] lane1_seg_re;
-  logic [26:0] lane1_seg_im;
-  logic [7:0]  lane1_soft;
+  // the lanes run in step, so lane 0 marks segment ends and the last lane, which reads last, the pass end
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LANES-1:0]                lane_seg_valid;
+  logic [LANES-1:0]                lane_pass_done;
+  // verilator lint_on UNUSEDSIGNAL
 
-  logic        lane2_busy;
-  logic        lane2_rd_en;
-  logic [9:0]  lane2_rd_addr;
-  logic [15:0] lane2_rd_data;
-  logic [26:0] lane2_seg_re;
-  logic [26:0] lane2_seg_im;
-  logic [7:0]  lane2_soft;
-
-  logic        lane3_busy;
-  logic        lane3_rd_en;
-  logic [9:0]  lane3_rd_addr;
-  logic [15:0] lane3_rd_data;
-  logic [26:0] lane3_seg_re;
-  logic [26:0] lane3_seg_im;
-  logic [7:0]  lane3_soft;
-
-  logic        lane0_seg_valid;
-  logic        lane3_pass_done;
-  logic        lane0_soft_valid;
-  logic        lane2_soft_valid;
-
-
-  logic        sram_0_0_write;
-  logic        sram_0_0_read;
-  logic        sram_0_0_men;
-  logic [9:0]  sram_0_0_addr;
-  logic [15:0] sram_0_0_dout;
-
-  logic        sram_0_1_write;
-  logic        sram_0_1_read;
-  logic        sram_0_1_men;
-  logic [9:0]  sram_0_1_addr;
-  logic [15:0] sram_0_1_dout;
-
-  logic        sram_1_0_write;
-  logic        sram_1_0_read;
-  logic        sram_1_0_men;
-  logic [9:0]  sram_1_0_addr;
-  logic [15:0] sram_1_0_dout;
-
-  logic        sram_1_1_write;
-  logic        sram_1_1_read;
-  logic        sram_1_1_men;
-  logic [9:0]  sram_1_1_addr;
-  logic [15:0] sram_1_1_dout;
-
-  logic        sram_2_0_write;
-  logic        sram_2_0_read;
-  logic        sram_2_0_men;
-  logic [9:0]  sram_2_0_addr;
-  logic [15:0] sram_2_0_dout;
-
-  logic        sram_2_1_write;
-  logic        sram_2_1_read;
-  logic        sram_2_1_men;
-  logic [9:0]  sram_2_1_addr;
-  logic [15:0] sram_2_1_dout;
-
-  logic        sram_3_0_write;
-  logic        sram_3_0_read;
-  logic        sram_3_0_men;
-  logic [9:0]  sram_3_0_addr;
-  logic [15:0] sram_3_0_dout;
-
-  logic        sram_3_1_write;
-  logic        sram_3_1_read;
-  logic        sram_3_1_men;
-  logic [9:0]  sram_3_1_addr;
-  logic [15:0] sram_3_1_dout;
+  // sample memories by bank and buffer
+  logic [3:0][1:0]                 sram_write;
+  logic [3:0][1:0]                 sram_read;
+  logic [3:0][1:0]                 sram_men;
+  logic [3:0][1:0][9:0]            sram_addr;
+  logic [3:0][1:0][15:0]           sram_dout;
 
   logic [15:0] packer_out_soft;
   logic        packer_out_valid;
   logic        packer_busy;
-
-  // the lanes run in step, so one lane's copy of each of these flags is used
-  logic [7:0]  lane_flags_unused;
 
   // reset and scan
   bdm_reset_sync u_reset_sync (
@@ -352,7 +283,9 @@ module bdm_core (
     .gated_clk(estimator_clk)
   );
 
-  bdm_estimator u_estimator (
+  bdm_estimator #(
+    .LANES(LANES)
+  ) u_estimator (
     .clk(estimator_clk),
     .rst_n(rst_n_clk),
     .func_hold(func_hold),
@@ -378,16 +311,10 @@ module bdm_core (
     .data_amp(data_amp),
     .soft_gain(soft_gain),
     .seed(seed),
-    .seg_valid(lane0_seg_valid),
-    .seg_re_0(lane0_seg_re),
-    .seg_im_0(lane0_seg_im),
-    .seg_re_1(lane1_seg_re),
-    .seg_im_1(lane1_seg_im),
-    .seg_re_2(lane2_seg_re),
-    .seg_im_2(lane2_seg_im),
-    .seg_re_3(lane3_seg_re),
-    .seg_im_3(lane3_seg_im),
-    .pass_done(lane3_pass_done),
+    .seg_valid(lane_seg_valid[0]),
+    .seg_re(lane_seg_re),
+    .seg_im(lane_seg_im),
+    .pass_done(lane_pass_done[LANES-1]),
     .ev_done(ev_done),
     .last_freq(last_freq),
     .last_level(last_level),
@@ -395,167 +322,70 @@ module bdm_core (
   );
 
 
-  // lane 0
-  bdm_clock_gate u_cg_lane0 (
-    .clk(clk),
-    .enable(lane0_busy),
-    .test_enable(scan_en),
-    .gated_clk(lane0_clk)
-  );
+  // lanes
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic lane_clk;
+    logic lane_busy;
 
-  assign lane0_rd_data = pass_buf ? sram_0_1_dout : sram_0_0_dout;
+    bdm_clock_gate u_cg (
+      .clk(clk),
+      .enable(lane_busy),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
 
-  bdm_lane #(
-    .LANE(0)
-  ) u_lane0 (
-    .clk(lane0_clk),
-    .rst_n(rst_n_clk),
-    .func_hold(func_hold),
-    .pass_start(pass_start),
-    .pass_output(pass_output),
-    .freq(freq),
-    .phase(phase),
-    .pilot_amp(pilot_amp),
-    .data_amp(data_amp),
-    .soft_gain(soft_gain),
-    .seed(seed),
-    .rd_en(lane0_rd_en),
-    .rd_addr(lane0_rd_addr),
-    .rd_data(lane0_rd_data),
-    .seg_valid(lane0_seg_valid),
-    .seg_re(lane0_seg_re),
-    .seg_im(lane0_seg_im),
-    .pass_done(lane_flags_unused[0]),
-    .soft_valid(lane0_soft_valid),
-    .soft_byte(lane0_soft),
-    .lane_busy(lane0_busy)
-  );
+    bdm_lane #(
+      .LANE(k),
+      .LANES(LANES)
+    ) u_lane (
+      .clk(lane_clk),
+      .rst_n(rst_n_clk),
+      .func_hold(func_hold),
+      .pass_start(pass_start),
+      .pass_output(pass_output),
+      .freq(freq),
+      .phase(phase),
+      .pilot_amp(pilot_amp),
+      .data_amp(data_amp),
+      .soft_gain(soft_gain),
+      .seed(seed),
+      .rd_buf(pass_buf),
+      .rd_en(lane_rd_en[k]),
+      .rd_addr(lane_rd_addr[k]),
+      .rd_data(lane_rd_data[k]),
+      .seg_valid(lane_seg_valid[k]),
+      .seg_re(lane_seg_re[k]),
+      .seg_im(lane_seg_im[k]),
+      .pass_done(lane_pass_done[k]),
+      .soft_valid(lane_soft_valid[k]),
+      .soft_byte(lane_soft[k]),
+      .lane_busy(lane_busy)
+    );
+  end
 
-  // lane 1
-  bdm_clock_gate u_cg_lane1 (
-    .clk(clk),
-    .enable(lane1_busy),
-    .test_enable(scan_en),
-    .gated_clk(lane1_clk)
-  );
+  // sample memories, write from the writer or read from the bank's lane, bank b being lane b mod LANES's
+  // bank b div LANES
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar x = 0; x < 2; x++) begin : g_buffer
+      assign sram_write[b][x] = mem_wr_en && mem_wr_buf == 1'(x) && mem_wr_bank == 2'(b);
+      assign sram_read[b][x] = lane_rd_en[b % LANES][b / LANES] && pass_buf == 1'(x);
+      assign sram_men[b][x] = sram_write[b][x] || sram_read[b][x];
+      assign sram_addr[b][x] = sram_write[b][x] ? mem_wr_addr : lane_rd_addr[b % LANES];
+    end
 
-  assign lane1_rd_data = pass_buf ? sram_1_1_dout : sram_1_0_dout;
-
-  bdm_lane #(
-    .LANE(1)
-  ) u_lane1 (
-    .clk(lane1_clk),
-    .rst_n(rst_n_clk),
-    .func_hold(func_hold),
-    .pass_start(pass_start),
-    .pass_output(pass_output),
-    .freq(freq),
-    .phase(phase),
-    .pilot_amp(pilot_amp),
-    .data_amp(data_amp),
-    .soft_gain(soft_gain),
-    .seed(seed),
-    .rd_en(lane1_rd_en),
-    .rd_addr(lane1_rd_addr),
-    .rd_data(lane1_rd_data),
-    .seg_valid(lane_flags_unused[3]),
-    .seg_re(lane1_seg_re),
-    .seg_im(lane1_seg_im),
-    .pass_done(lane_flags_unused[1]),
-    .soft_valid(lane_flags_unused[6]),
-    .soft_byte(lane1_soft),
-    .lane_busy(lane1_busy)
-  );
-
-  // lane 2
-  bdm_clock_gate u_cg_lane2 (
-    .clk(clk),
-    .enable(lane2_busy),
-    .test_enable(scan_en),
-    .gated_clk(lane2_clk)
-  );
-
-  assign lane2_rd_data = pass_buf ? sram_2_1_dout : sram_2_0_dout;
-
-  bdm_lane #(
-    .LANE(2)
-  ) u_lane2 (
-    .clk(lane2_clk),
-    .rst_n(rst_n_clk),
-    .func_hold(func_hold),
-    .pass_start(pass_start),
-    .pass_output(pass_output),
-    .freq(freq),
-    .phase(phase),
-    .pilot_amp(pilot_amp),
-    .data_amp(data_amp),
-    .soft_gain(soft_gain),
-    .seed(seed),
-    .rd_en(lane2_rd_en),
-    .rd_addr(lane2_rd_addr),
-    .rd_data(lane2_rd_data),
-    .seg_valid(lane_flags_unused[4]),
-    .seg_re(lane2_seg_re),
-    .seg_im(lane2_seg_im),
-    .pass_done(lane_flags_unused[2]),
-    .soft_valid(lane2_soft_valid),
-    .soft_byte(lane2_soft),
-    .lane_busy(lane2_busy)
-  );
-
-  // lane 3
-  bdm_clock_gate u_cg_lane3 (
-    .clk(clk),
-    .enable(lane3_busy),
-    .test_enable(scan_en),
-    .gated_clk(lane3_clk)
-  );
-
-  assign lane3_rd_data = pass_buf ? sram_3_1_dout : sram_3_0_dout;
-
-  bdm_lane #(
-    .LANE(3)
-  ) u_lane3 (
-    .clk(lane3_clk),
-    .rst_n(rst_n_clk),
-    .func_hold(func_hold),
-    .pass_start(pass_start),
-    .pass_output(pass_output),
-    .freq(freq),
-    .phase(phase),
-    .pilot_amp(pilot_amp),
-    .data_amp(data_amp),
-    .soft_gain(soft_gain),
-    .seed(seed),
-    .rd_en(lane3_rd_en),
-    .rd_addr(lane3_rd_addr),
-    .rd_data(lane3_rd_data),
-    .seg_valid(lane_flags_unused[5]),
-    .seg_re(lane3_seg_re),
-    .seg_im(lane3_seg_im),
-    .pass_done(lane3_pass_done),
-    .soft_valid(lane_flags_unused[7]),
-    .soft_byte(lane3_soft),
-    .lane_busy(lane3_busy)
-  );
-
-  // sample memories, write from the writer or read from the bank's lane
-
-  assign sram_0_0_write = mem_wr_en && !mem_wr_buf && mem_wr_bank == 2'd0;
-  assign sram_0_0_read = lane0_rd_en && !pass_buf;
-  assign sram_0_0_men = sram_0_0_write || sram_0_0_read;
-  assign sram_0_0_addr = sram_0_0_write ? mem_wr_addr : lane0_rd_addr;
+    assign lane_rd_data[b % LANES][b / LANES] = sram_dout[b];
+  end
 
   bdm_sram u_sram_0_0 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_0_0_men),
-    .wen(sram_0_0_write),
-    .ren(sram_0_0_read),
-    .addr(sram_0_0_addr),
+    .men(sram_men[0][0]),
+    .wen(sram_write[0][0]),
+    .ren(sram_read[0][0]),
+    .addr(sram_addr[0][0]),
     .din(mem_wr_data),
-    .dout(sram_0_0_dout),
+    .dout(sram_dout[0][0]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -568,21 +398,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[0])
   );
 
-  assign sram_0_1_write = mem_wr_en && mem_wr_buf && mem_wr_bank == 2'd0;
-  assign sram_0_1_read = lane0_rd_en && pass_buf;
-  assign sram_0_1_men = sram_0_1_write || sram_0_1_read;
-  assign sram_0_1_addr = sram_0_1_write ? mem_wr_addr : lane0_rd_addr;
-
   bdm_sram u_sram_0_1 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_0_1_men),
-    .wen(sram_0_1_write),
-    .ren(sram_0_1_read),
-    .addr(sram_0_1_addr),
+    .men(sram_men[0][1]),
+    .wen(sram_write[0][1]),
+    .ren(sram_read[0][1]),
+    .addr(sram_addr[0][1]),
     .din(mem_wr_data),
-    .dout(sram_0_1_dout),
+    .dout(sram_dout[0][1]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -595,21 +420,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[1])
   );
 
-  assign sram_1_0_write = mem_wr_en && !mem_wr_buf && mem_wr_bank == 2'd1;
-  assign sram_1_0_read = lane1_rd_en && !pass_buf;
-  assign sram_1_0_men = sram_1_0_write || sram_1_0_read;
-  assign sram_1_0_addr = sram_1_0_write ? mem_wr_addr : lane1_rd_addr;
-
   bdm_sram u_sram_1_0 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_1_0_men),
-    .wen(sram_1_0_write),
-    .ren(sram_1_0_read),
-    .addr(sram_1_0_addr),
+    .men(sram_men[1][0]),
+    .wen(sram_write[1][0]),
+    .ren(sram_read[1][0]),
+    .addr(sram_addr[1][0]),
     .din(mem_wr_data),
-    .dout(sram_1_0_dout),
+    .dout(sram_dout[1][0]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -622,21 +442,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[2])
   );
 
-  assign sram_1_1_write = mem_wr_en && mem_wr_buf && mem_wr_bank == 2'd1;
-  assign sram_1_1_read = lane1_rd_en && pass_buf;
-  assign sram_1_1_men = sram_1_1_write || sram_1_1_read;
-  assign sram_1_1_addr = sram_1_1_write ? mem_wr_addr : lane1_rd_addr;
-
   bdm_sram u_sram_1_1 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_1_1_men),
-    .wen(sram_1_1_write),
-    .ren(sram_1_1_read),
-    .addr(sram_1_1_addr),
+    .men(sram_men[1][1]),
+    .wen(sram_write[1][1]),
+    .ren(sram_read[1][1]),
+    .addr(sram_addr[1][1]),
     .din(mem_wr_data),
-    .dout(sram_1_1_dout),
+    .dout(sram_dout[1][1]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -649,21 +464,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[3])
   );
 
-  assign sram_2_0_write = mem_wr_en && !mem_wr_buf && mem_wr_bank == 2'd2;
-  assign sram_2_0_read = lane2_rd_en && !pass_buf;
-  assign sram_2_0_men = sram_2_0_write || sram_2_0_read;
-  assign sram_2_0_addr = sram_2_0_write ? mem_wr_addr : lane2_rd_addr;
-
   bdm_sram u_sram_2_0 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_2_0_men),
-    .wen(sram_2_0_write),
-    .ren(sram_2_0_read),
-    .addr(sram_2_0_addr),
+    .men(sram_men[2][0]),
+    .wen(sram_write[2][0]),
+    .ren(sram_read[2][0]),
+    .addr(sram_addr[2][0]),
     .din(mem_wr_data),
-    .dout(sram_2_0_dout),
+    .dout(sram_dout[2][0]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -676,21 +486,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[4])
   );
 
-  assign sram_2_1_write = mem_wr_en && mem_wr_buf && mem_wr_bank == 2'd2;
-  assign sram_2_1_read = lane2_rd_en && pass_buf;
-  assign sram_2_1_men = sram_2_1_write || sram_2_1_read;
-  assign sram_2_1_addr = sram_2_1_write ? mem_wr_addr : lane2_rd_addr;
-
   bdm_sram u_sram_2_1 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_2_1_men),
-    .wen(sram_2_1_write),
-    .ren(sram_2_1_read),
-    .addr(sram_2_1_addr),
+    .men(sram_men[2][1]),
+    .wen(sram_write[2][1]),
+    .ren(sram_read[2][1]),
+    .addr(sram_addr[2][1]),
     .din(mem_wr_data),
-    .dout(sram_2_1_dout),
+    .dout(sram_dout[2][1]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -703,21 +508,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[5])
   );
 
-  assign sram_3_0_write = mem_wr_en && !mem_wr_buf && mem_wr_bank == 2'd3;
-  assign sram_3_0_read = lane3_rd_en && !pass_buf;
-  assign sram_3_0_men = sram_3_0_write || sram_3_0_read;
-  assign sram_3_0_addr = sram_3_0_write ? mem_wr_addr : lane3_rd_addr;
-
   bdm_sram u_sram_3_0 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_3_0_men),
-    .wen(sram_3_0_write),
-    .ren(sram_3_0_read),
-    .addr(sram_3_0_addr),
+    .men(sram_men[3][0]),
+    .wen(sram_write[3][0]),
+    .ren(sram_read[3][0]),
+    .addr(sram_addr[3][0]),
     .din(mem_wr_data),
-    .dout(sram_3_0_dout),
+    .dout(sram_dout[3][0]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -730,21 +530,16 @@ module bdm_core (
     .bist_fail(bist_fail_in[6])
   );
 
-  assign sram_3_1_write = mem_wr_en && mem_wr_buf && mem_wr_bank == 2'd3;
-  assign sram_3_1_read = lane3_rd_en && pass_buf;
-  assign sram_3_1_men = sram_3_1_write || sram_3_1_read;
-  assign sram_3_1_addr = sram_3_1_write ? mem_wr_addr : lane3_rd_addr;
-
   bdm_sram u_sram_3_1 (
     .clk(clk),
     .rst_n(rst_n_clk),
     .scan_en(scan_en),
-    .men(sram_3_1_men),
-    .wen(sram_3_1_write),
-    .ren(sram_3_1_read),
-    .addr(sram_3_1_addr),
+    .men(sram_men[3][1]),
+    .wen(sram_write[3][1]),
+    .ren(sram_read[3][1]),
+    .addr(sram_addr[3][1]),
     .din(mem_wr_data),
-    .dout(sram_3_1_dout),
+    .dout(sram_dout[3][1]),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -765,16 +560,14 @@ module bdm_core (
     .gated_clk(packer_clk)
   );
 
-  bdm_packer u_packer (
+  bdm_packer #(
+    .LANES(LANES)
+  ) u_packer (
     .clk(packer_clk),
     .rst_n(rst_n_clk),
     .func_hold(func_hold),
-    .soft_valid_0(lane0_soft_valid),
-    .soft_valid_2(lane2_soft_valid),
-    .soft_0(lane0_soft),
-    .soft_1(lane1_soft),
-    .soft_2(lane2_soft),
-    .soft_3(lane3_soft),
+    .soft_valid(lane_soft_valid),
+    .soft_byte(lane_soft),
     .out_soft(packer_out_soft),
     .out_valid(packer_out_valid),
     .packer_busy(packer_busy)

@@ -1,4 +1,6 @@
-module bdm_estimator (
+module bdm_estimator #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        func_hold,
@@ -25,14 +27,8 @@ module bdm_estimator (
   output logic [19:0] soft_gain,
   output logic [15:0] seed,
   input  logic        seg_valid,
-  input  logic [26:0] seg_re_0,
-  input  logic [26:0] seg_im_0,
-  input  logic [26:0] seg_re_1,
-  input  logic [26:0] seg_im_1,
-  input  logic [26:0] seg_re_2,
-  input  logic [26:0] seg_im_2,
-  input  logic [26:0] seg_re_3,
-  input  logic [26:0] seg_im_3,
+  input  logic [LANES-1:0][26:0] seg_re,
+  input  logic [LANES-1:0][26:0] seg_im,
   input  logic        pass_done,
   output logic        ev_done,
   output logic [15:0] last_freq,
@@ -105,6 +101,8 @@ module bdm_estimator (
   logic               pair_low;
   use_t               pair_use;
 
+  logic signed [26:0] seg_total_re [LANES];
+  logic signed [26:0] seg_total_im [LANES];
   logic signed [26:0] seg_sum_re;
   logic signed [26:0] seg_sum_im;
   logic signed [15:0] block_re;
@@ -502,7 +500,15 @@ module bdm_estimator (
     end
   end
 
-  // lane reduction
+  // lane reduction, exact in 27 bits because the sum of a segment's 256 residuals fits
+  assign seg_total_re[0] = seg_re[0];
+  assign seg_total_im[0] = seg_im[0];
+
+  for (genvar k = 1; k < LANES; k++) begin : g_reduce
+    assign seg_total_re[k] = seg_total_re[k-1] + seg_re[k];
+    assign seg_total_im[k] = seg_total_im[k-1] + seg_im[k];
+  end
+
   assign block_re = saturate(19'(seg_sum_re >>> 8));
   assign block_im = saturate(19'(seg_sum_im >>> 8));
 
@@ -522,8 +528,8 @@ module bdm_estimator (
     end else begin
       sum_valid <= seg_valid && state == PASS;
       if (seg_valid) begin
-        seg_sum_re <= seg_re_0 + seg_re_1 + seg_re_2 + seg_re_3;
-        seg_sum_im <= seg_im_0 + seg_im_1 + seg_im_2 + seg_im_3;
+        seg_sum_re <= seg_total_re[LANES-1];
+        seg_sum_im <= seg_total_im[LANES-1];
       end
       block_valid <= sum_valid;
       if (pass_start) begin

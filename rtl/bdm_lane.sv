@@ -1,5 +1,6 @@
 module bdm_lane #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,9 +13,10 @@ module bdm_lane #(
   input  logic [15:0] data_amp,
   input  logic [19:0] soft_gain,
   input  logic [15:0] seed,
-  output logic        rd_en,
+  input  logic        rd_buf,
+  output logic [4/LANES-1:0] rd_en,
   output logic [9:0]  rd_addr,
-  input  logic [15:0] rd_data,
+  input  logic [4/LANES-1:0][1:0][15:0] rd_data,
   output logic        seg_valid,
   output logic [26:0] seg_re,
   output logic [26:0] seg_im,
@@ -24,11 +26,28 @@ module bdm_lane #(
   output logic        lane_busy
 );
 
+  // banks served, reads and symbols per segment, all per pass
+  localparam int BANKS = 4 / LANES;
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int READS = 4096 / LANES;
+  localparam int READ_BITS = $clog2(READS);
+  localparam int SEG_READS = 256 / LANES;
+  localparam int SEG_BITS = $clog2(SEG_READS);
+
+  // a residual u has 19 bits, and a segment sum adds SEG_READS of them
+  localparam int ACC_BITS = 19 + SEG_BITS;
+
+  // with four lanes the output pass reads lanes 0 and 1 in one cycle and lanes 2 and 3 in the next
+  localparam bit SPLIT = LANES > 2;
+
   logic               busy;
   logic               reading;
   logic               output_pass;
+  logic               read_en;
+  logic [READ_BITS-1:0] read_index;
   logic               last_read;
-  logic [6:1]         valid;
+  logic [15:0]        word;
+  logic [5:1]         valid;
 
   logic [23:0]        lane_offset;
   logic [23:0]        phase_start;
@@ -37,7 +56,7 @@ module bdm_lane #(
   logic [9:0]         cosine;
   logic [9:0]         sine;
 
-  logic [7:0]         pilot_bits;
+  logic [2*LANES-1:0] pilot_bits;
   logic               chip_i;
   logic               chip_q;
 
@@ -68,62 +87,84 @@ module bdm_lane #(
 
   logic               accumulate;
   logic               seg_first;
-  logic [5:0]         seg_count;
-  logic signed [24:0] acc_re;
-  logic signed [24:0] acc_im;
-  logic signed [24:0] acc_re_base;
-  logic signed [24:0] acc_im_base;
+  logic [SEG_BITS-1:0] seg_count;
+  logic signed [ACC_BITS-1:0] acc_re;
+  logic signed [ACC_BITS-1:0] acc_im;
+  logic signed [ACC_BITS-1:0] acc_re_base;
+  logic signed [ACC_BITS-1:0] acc_im_base;
 
-  logic signed [13:0] soft_operand;
-  logic signed [6:0]  operand_high;
-  logic signed [7:0]  operand_low;
+  logic signed [13:0] soft_operand [2];
   logic signed [10:0] gain_high;
   logic signed [10:0] gain_low;
-  logic signed [16:0] product_hh;
-  logic signed [16:0] product_hl;
-  logic signed [17:0] product_lh;
-  logic signed [17:0] product_ll;
-  logic signed [17:0] soft_scaled;
-  logic [3:0]         soft_next;
+  logic [3:0]         soft_next [2];
   logic [3:0]         soft_i;
   logic [3:0]         soft_q;
 
-  // read sequence
-  assign last_read = rd_en && (rd_addr == 10'd1023);
+  // read sequence, read t takes word t div BANKS of bank LANE + LANES * (t mod BANKS)
+  assign last_read = read_en && (read_index == READ_BITS'(READS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       reading <= 1'b0;
       output_pass <= 1'b0;
-      rd_en <= 1'b0;
-      rd_addr <= '0;
+      read_en <= 1'b0;
+      read_index <= '0;
     end else if (func_hold) begin
       busy <= 1'b0;
       reading <= 1'b0;
       output_pass <= 1'b0;
-      rd_en <= 1'b0;
-      rd_addr <= '0;
+      read_en <= 1'b0;
+      read_index <= '0;
     end else if (pass_start) begin
       busy <= 1'b1;
       reading <= 1'b1;
       output_pass <= pass_output;
-      rd_en <= !pass_output || (LANE < 2);
-      rd_addr <= '0;
+      read_en <= !pass_output || !SPLIT || (LANE < 2);
+      read_index <= '0;
     end else begin
       if (pass_done) begin
         busy <= 1'b0;
       end
       if (last_read) begin
         reading <= 1'b0;
-        rd_en <= 1'b0;
+        read_en <= 1'b0;
       end else if (reading) begin
-        rd_en <= !output_pass || !rd_en;
+        read_en <= !output_pass || !SPLIT || !read_en;
       end
-      if (rd_en) begin
-        rd_addr <= rd_addr + 10'd1;
+      if (read_en) begin
+        read_index <= read_index + READ_BITS'(1);
       end
     end
+  end
+
+  assign rd_addr = read_index[READ_BITS-1:BANK_BITS];
+
+  // read data, the select follows the wrapper's two cycles of read latency
+  if (BANKS > 1) begin : g_banks
+    logic [BANK_BITS-1:0] bank_late [2];
+    logic [15:0]          bank_word [BANKS];
+
+    // the buffer stays selected from the take to the end of the output pass
+    for (genvar j = 0; j < BANKS; j++) begin : g_bank
+      assign rd_en[j] = read_en && read_index[BANK_BITS-1:0] == BANK_BITS'(j);
+      assign bank_word[j] = rd_buf ? rd_data[j][1] : rd_data[j][0];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_late[0] <= '0;
+        bank_late[1] <= '0;
+      end else begin
+        bank_late[0] <= read_index[BANK_BITS-1:0];
+        bank_late[1] <= bank_late[0];
+      end
+    end
+
+    assign word = bank_word[bank_late[1]];
+  end else begin : g_single
+    assign rd_en = read_en;
+    assign word = rd_buf ? rd_data[0][1] : rd_data[0][0];
   end
 
   assign lane_busy = pass_start || busy;
@@ -135,14 +176,14 @@ module bdm_lane #(
     end else if (func_hold) begin
       valid <= '0;
     end else begin
-      valid <= {valid[5:1], rd_en};
+      valid <= {valid[4:1], read_en};
     end
   end
 
   // nco
   assign lane_offset = (LANE[0] ? freq : 24'd0) + (LANE[1] ? {freq[22:0], 1'b0} : 24'd0);
   assign phase_start = phase + lane_offset;
-  assign phase_step = {freq[21:0], 2'b00};
+  assign phase_step = freq << $clog2(LANES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,7 +205,7 @@ module bdm_lane #(
 
   // pilot
   bdm_pilot #(
-    .STEPS(8)
+    .STEPS(2 * LANES)
   ) u_pilot (
     .clk(clk),
     .rst_n(rst_n),
@@ -178,8 +219,8 @@ module bdm_lane #(
   assign chip_q = pilot_bits[2 * LANE + 1];
 
   // derotation
-  assign sample_i = rd_data[15:8];
-  assign sample_q = rd_data[7:0];
+  assign sample_i = word[15:8];
+  assign sample_q = word[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,7 +243,6 @@ module bdm_lane #(
   assign z_re_next = 14'((19'(product_ic) + 19'(product_qs) + $signed(pilot_offset_re)) >>> 5);
   assign z_im_next = 14'((19'(product_qc) - 19'(product_is) + $signed(pilot_offset_im)) >>> 5);
 
-  // in the output pass z_re takes z_im for the second soft multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_re <= '0;
@@ -210,8 +250,6 @@ module bdm_lane #(
     end else if (valid[3]) begin
       z_re <= z_re_next;
       z_im <= z_im_next;
-    end else if (valid[4] && output_pass) begin
-      z_re <= z_im;
     end
   end
 
@@ -245,16 +283,16 @@ module bdm_lane #(
 
   // segment sums, u.re = f + g and u.im = ci*cq*(g - f)
   assign accumulate = valid[5] && !output_pass;
-  assign acc_re_base = seg_first ? 25'd0 : acc_re;
-  assign acc_im_base = seg_first ? 25'd0 : acc_im;
+  assign acc_re_base = seg_first ? '0 : acc_re;
+  assign acc_im_base = seg_first ? '0 : acc_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
     end else if (accumulate) begin
-      acc_re <= acc_re_base + 25'($signed(f_re)) + 25'($signed(g_im));
-      acc_im <= acc_im_base + (25'($signed(g_im)) ^ {25{chips_differ}}) + (25'($signed(f_re)) ^ {25{!chips_differ}}) + 25'd1;
+      acc_re <= acc_re_base + ACC_BITS'($signed(f_re)) + ACC_BITS'($signed(g_im));
+      acc_im <= acc_im_base + (ACC_BITS'($signed(g_im)) ^ {ACC_BITS{chips_differ}}) + (ACC_BITS'($signed(f_re)) ^ {ACC_BITS{!chips_differ}}) + ACC_BITS'(1);
     end
   end
 
@@ -269,52 +307,60 @@ module bdm_lane #(
       seg_valid <= 1'b0;
     end else begin
       if (accumulate) begin
-        seg_count <= seg_count + 6'd1;
-        seg_first <= seg_count == 6'd63;
+        seg_count <= seg_count + SEG_BITS'(1);
+        seg_first <= seg_count == SEG_BITS'(SEG_READS - 1);
       end
-      seg_valid <= accumulate && (seg_count == 6'd63);
+      seg_valid <= accumulate && (seg_count == SEG_BITS'(SEG_READS - 1));
     end
   end
 
   assign seg_re = 27'(acc_re);
   assign seg_im = 27'(acc_im);
 
-  // soft values, re in the first cycle and im in the second, as four partial products
-  assign soft_operand = output_pass ? z_re : 14'd0;
-  assign operand_high = soft_operand[13:7];
-  assign operand_low = {1'b0, soft_operand[6:0]};
+  // soft values, both axes of a symbol in one cycle, each as four partial products
+  assign soft_operand[0] = output_pass ? z_re : 14'd0;
+  assign soft_operand[1] = output_pass ? z_im : 14'd0;
   assign gain_high = {1'b0, soft_gain[19:10]};
   assign gain_low = {1'b0, soft_gain[9:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_hh <= '0;
-      product_hl <= '0;
-      product_lh <= '0;
-      product_ll <= '0;
-    end else begin
-      product_hh <= 17'(operand_high) * 17'(gain_high);
-      product_hl <= 17'(operand_high) * 17'(gain_low);
-      product_lh <= 18'(operand_low) * 18'(gain_high);
-      product_ll <= 18'(operand_low) * 18'(gain_low);
+  for (genvar a = 0; a < 2; a++) begin : g_soft
+    logic signed [6:0]  operand_high;
+    logic signed [7:0]  operand_low;
+    logic signed [16:0] product_hh;
+    logic signed [16:0] product_hl;
+    logic signed [17:0] product_lh;
+    logic signed [17:0] product_ll;
+    logic signed [17:0] soft_scaled;
+
+    assign operand_high = soft_operand[a][13:7];
+    assign operand_low = {1'b0, soft_operand[a][6:0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_hh <= '0;
+        product_hl <= '0;
+        product_lh <= '0;
+        product_ll <= '0;
+      end else begin
+        product_hh <= 17'(operand_high) * 17'(gain_high);
+        product_hl <= 17'(operand_high) * 17'(gain_low);
+        product_lh <= 18'(operand_low) * 18'(gain_high);
+        product_ll <= 18'(operand_low) * 18'(gain_low);
+      end
     end
+
+    assign soft_scaled = 18'(((34'(product_hh) <<< 17) + (34'(product_hl) <<< 7) + (34'(product_lh) <<< 10) + 34'(product_ll)) >>> 16);
+
+    assign soft_next[a] = (soft_scaled > 18'sd7) ? 4'd7 : (soft_scaled < -18'sd8) ? 4'd8 : soft_scaled[3:0];
   end
-
-  assign soft_scaled = 18'(((34'(product_hh) <<< 17) + (34'(product_hl) <<< 7) + (34'(product_lh) <<< 10) + 34'(product_ll)) >>> 16);
-
-  assign soft_next = (soft_scaled > 18'sd7) ? 4'd7 : (soft_scaled < -18'sd8) ? 4'd8 : soft_scaled[3:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_i <= '0;
       soft_q <= '0;
-    end else begin
-      if (valid[5] && output_pass) begin
-        soft_i <= soft_next;
-      end
-      if (valid[6] && output_pass) begin
-        soft_q <= soft_next;
-      end
+    end else if (valid[5] && output_pass) begin
+      soft_i <= soft_next[0];
+      soft_q <= soft_next[1];
     end
   end
 
@@ -329,8 +375,8 @@ module bdm_lane #(
       soft_valid <= 1'b0;
       pass_done <= 1'b0;
     end else begin
-      soft_valid <= valid[6] && output_pass;
-      pass_done <= (output_pass ? valid[6] : valid[5]) && !(|valid[4:1]) && !(output_pass && valid[5]) && !reading && busy;
+      soft_valid <= valid[5] && output_pass;
+      pass_done <= valid[5] && !(|valid[4:1]) && !reading && busy;
     end
   end
 

@@ -1,4 +1,6 @@
-module clary_bdm (
+module clary_bdm #(
+  parameter int LANES = 2
+) (
   input wire [7:0] in_i,
   input wire [7:0] in_q,
   input wire in_valid,
@@ -116,7 +118,9 @@ module clary_bdm (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s1 ();
 
-  bdm_core u_core (
+  bdm_core #(
+    .LANES(LANES)
+  ) u_core (
     .clk(clk),
     .rst_n(rst_n_core),
     .in_i(in_i_core),

@@ -6,7 +6,6 @@ cells = 64000
 ir_drop_pct = 1.6
 
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -78,10 +77,17 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 8000.0
 
+# burst interval and latency with two lanes: the two refinement passes take 4,096 cycles,
+# 2,048 more than with four, so 4,608 + 2,048 and 2,250 + 2,048
 [[goal]]
 figure = "bench_burst_interval_cycles"
-max = 4608
+max = 6656
 
 [[goal]]
 figure = "bench_latency_cycles"
-max = 2250
+max = 4298
+
+# the outline that 52% utilization of the core gives with two lanes, inside the pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 5500000
