@@ -11,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_latency -0.9 [get_pins {*.u_macro/A_CLK *.u_macro/A_BIST_CLK}]
 }
 
-# memory BIST under the TAP
+# hold test_mode high, because memory BIST runs only under the TAP in test mode
 set_case_analysis 1 [get_ports test_mode]
 
 # the TAP decodes MBIST into this register, and a second selection never coexists with it

@@ -11,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_latency -0.9 [get_pins {*.u_macro/A_CLK *.u_macro/A_BIST_CLK}]
 }
 
-# functional mode, with scan and BIST deselected
+# hold test_mode low, because functional mode runs with scan and BIST deselected
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] clary_bdm_ports.tcl]
