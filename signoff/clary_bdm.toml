@@ -88,3 +88,16 @@ reason = "the TAP is reset asynchronously by trst_n and released while TCK is id
 [[timing.macro_pin]]
 name = ["u_pad_out_soft_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad"]
 reason = "each output pad drives the board's 8 pF, which the specification sets; its Liberty limits of 0.7 to 2.6 pF and 1.2 ns lie below any board load, while its delay tables reach 10 to 30 pF"
+
+# hand-off views, copied into views/ by make views-commit and written again by make views
+[[rebuilt]]
+committed = "views/clary_bdm.lef"
+built = "build/views/clary_bdm.lef"
+
+[[rebuilt]]
+committed = "views/clary_bdm_*.lib"
+built = "build/views/clary_bdm_*.lib"
+
+[[rebuilt]]
+committed = "views/clary_bdm_*.sdc"
+built = "build/views/clary_bdm_*.sdc"
