@@ -45,7 +45,8 @@
       "+test=reset_min +seed=2",
       "+test=modes",
       "+test=mbist",
-      "+test=outclk"
+      "+test=outclk",
+      "+test=extreme"
     ]
   },
   "spec": "doc/specification.rst",

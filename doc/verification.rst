@@ -4,10 +4,47 @@ Clary-BDM verification
 The chip is verified at its ports by one self-checking testbench,
 ``tb/clary_bdm_tb.sv``, written from the interface and the specification. It
 drives samples, an SPI host at 25 MHz, a JTAG host at 10 MHz and the resets,
-and compares every output word with ``tests/cases/workload_out.hex``, which the
-reference model (``model/bdm_model.py``) writes through
-``model/gen_cases.py``. ``signoff run --only bench`` builds it with Verilator
-and runs it once for each entry of ``design.json``.
+and compares every output word with ``tests/cases/workload_out.hex`` and
+``tests/cases/extreme_out.hex``, which the reference model
+(``model/bdm_model.py``) writes through ``model/gen_cases.py``. ``signoff run
+--only bench`` builds it with Verilator and runs it once for each entry of
+``design.json``.
+
+Lane count
+----------
+
+The bench takes the chip's lane count as its parameter ``LANES``, 2 by
+default as in the design. A refinement pass reads 4,096 / LANES cycles, so the
+burst interval and the latency bound grow by twice the excess of a pass over
+1,024 cycles, as the specification gives them (Clary-BDM specification,
+section Units)::
+
+    interval = 4,608 + 2 (4,096 / LANES - 1,024)
+    latency  = 2,250 + 2 (4,096 / LANES - 1,024)
+
+=============================  ==========  ==========
+Value                          LANES = 2   LANES = 4
+=============================  ==========  ==========
+Refinement pass, read cycles   2,048       1,024
+Burst interval, cycles         6,656       4,608
+Latency bound, cycles          4,298       2,250
+``test=idle`` length, cycles   25,968      19,824
+=============================  ==========  ==========
+
+Every burst must also take at least the two refinement passes from its last
+sample to its first word. A bench whose ``LANES`` differs from the chip's
+therefore fails in every run that times a burst, either on that floor or on the
+latency bound. The bench at LANES = 2 failed, as it should, on the four-lane
+RTL in ``test=workload`` and ``test=outclk``, on the floor.
+
+The bench instantiates ``clary_bdm`` without a parameter, because the design
+check allows no override and the netlists of gate-level simulation and of
+``make power`` have no parameter. ``make test-lanes4`` builds the bench with
+Icarus Verilog, sets its ``LANES`` to 4 with ``-P`` and the design's with a
+defparam from a second top module written into ``$(BUILD)/lanes4``, runs every
+entry of ``design.json`` and fails if any run fails. ``make ci`` includes it.
+It failed, as it should, on an RTL copy whose lane accumulator was cut to 24
+bits, in ``test=extreme`` alone.
 
 Bench runs
 ----------
@@ -19,15 +56,16 @@ Bench runs
    * - Run
      - What it checks
    * - ``test=workload``
-     - Eight bursts at 4,608-cycle spacing, each with its own seed, level and
+     - Eight bursts at the burst interval, each with its own seed, level and
        scale written over SPI while the previous burst is processed. Every
-       word bit-exact, LAST_FREQ and LAST_LEVEL after each burst, and the
-       figures ``burst_interval_cycles`` and ``latency_cycles``.
+       word bit-exact, LAST_FREQ and LAST_LEVEL after each burst, a lost
+       burst or a latency above the bound fails, and the figures
+       ``burst_interval_cycles`` and ``latency_cycles``.
    * - ``test=quarter``
-     - One burst in four slots, bit-exact.
+     - One burst in four slots of the burst interval, bit-exact.
    * - ``test=idle``
-     - 20,000 cycles without bursts: register defaults, ``out_valid`` and
-       ``irq`` low, ``out_clk`` running.
+     - Three burst intervals and 6,000 cycles without bursts: register
+       defaults, ``out_valid`` and ``irq`` low, ``out_clk`` running.
    * - ``test=registers``
      - Every address, access rules, W1C and enable with the ``irq`` pin,
        counters and clears, the exact outcome of a clear against an increment
@@ -36,7 +74,12 @@ Bench runs
    * - ``test=drops``
      - Truncated and overrun bursts, counters and interrupt, and a short burst
        swept across the end of an output pass, where the outcome must change
-       once from overrun to accepted.
+       once from overrun to accepted. A full burst then starts on the first
+       accepted cycle, while the engine takes the other buffer and reads the
+       segment correlations that the new burst overwrites. Of four bursts sent
+       with no gap, the third is dropped and the fourth is accepted. With two
+       lanes the fourth completes while the engine still holds the first two,
+       so its latency is not held to the bound.
    * - ``test=resets``
      - Each reset alone in mid-traffic with an access at the first allowed
        time after it, a frame with ``rst_n`` pulsed inside it, and ``rst_n``
@@ -54,6 +97,41 @@ Bench runs
    * - ``test=outclk``
      - ``out_clk`` in step with ``in_clk`` in idle, in reset and after the last
        word, and a burst sampled on ``out_clk``.
+   * - ``test=extreme``
+     - Two bursts at the extreme of the lane arithmetic, one in each buffer,
+       bit-exact, with LAST_FREQ and LAST_LEVEL.
+
+Extreme burst
+~~~~~~~~~~~~~
+
+The two bursts of ``test=extreme`` carry the pilot alone at full scale, +127
+for a chip of +1 and -128 for -1 on both axes, with no frequency offset,
+PILOT_LEVEL 0xFFF and SOFT_SCALE 0xFF, under the seeds 0x0000 and 0xACE1. The
+decisions then oppose the pilot in every symbol, refinement 1 drives pa to
+4,095 and da to 65,504, and in refinement 2 each symbol adds about 2 da to its
+lane's residual sum. The model's largest sums are these
+(``tests/cases/extreme_summary.txt``, written by ``model/gen_cases.py``):
+
+=========================  =======  ===========  ===========  ===========
+Sum                        Symbols  Seed 0x0000  Seed 0xACE1  Signed bits
+=========================  =======  ===========  ===========  ===========
+Lane part, LANES = 2       128      17,288,192   17,168,036   26
+Lane part, LANES = 4       64       8,644,096    8,584,105    25
+Segment, R[s]              256      34,576,384   34,336,045   27
+=========================  =======  ===========  ===========  ===========
+
+With seed 0x0000 every symbol adds 135,064. The lane accumulator therefore
+needs 26 bits at two lanes and 25 at four, and R[s] needs all 27 of its bits.
+
+A lane sum that wraps turns the phase of refinement 2 by pi and leaves w and pa
+as they were. At the default SOFT_SCALE the soft gain is 4, and the soft values
+are then the same either way, so the bursts use the largest scale.
+``model/gen_cases.py`` computes each burst again with every lane sum one bit
+narrower than it needs and stops if no output word or status value changes.
+With 25 bits at two lanes or 24 at four, all 2,048 words of each burst change.
+The generator stopped, as it should, with SOFT_SCALE set to 0x40. The bench
+failed, as it should, in ``test=extreme`` alone, on an RTL copy with the lane
+accumulator cut to 25 bits at LANES = 2 and on one cut to 24 bits at LANES = 4.
 
 All eleven runs pass, from zeros, from all ones and from random starts, in
 about 6 s of simulation. Gate-level simulation of the synthesized netlist

@@ -33,6 +33,21 @@ def workload():
     ]
 
 
+# pilot alone at full scale, with PILOT_LEVEL 0xFFF and no frequency offset: refinement 1 drives pa to
+# 4095 and da to 65504, so every symbol of refinement 2 adds about 2 * da to the lane's residual sum.
+# A lane sum that wraps turns the phase by pi, which the soft values show only at the largest SOFT_SCALE.
+EXTREME_LEVEL = 0xFFF
+EXTREME_SCALE = 0xFF
+
+
+def extreme():
+    return [(0x0000, EXTREME_LEVEL, EXTREME_SCALE), (0xACE1, EXTREME_LEVEL, EXTREME_SCALE)]
+
+
+def extreme_burst(seed):
+    return [(127 if ci > 0 else -128, 127 if cq > 0 else -128) for ci, cq in model.pilot_chips(seed)]
+
+
 def pilot_level(level_db):
     return round(256 * 10 ** (-level_db / 20))
 
@@ -91,22 +106,73 @@ def signed8(value):
     return model.signed(value, 8)
 
 
+def signed_bits(value):
+    return value.bit_length() + 1 if value >= 0 else (-value - 1).bit_length() + 1
+
+
+# one refinement pass as the lanes form it, with each lane's segment sum wrapped to the given width.
+# Lane k takes the symbols n with n mod LANES = k.
+def lane_pass(samples, chips, estimate, lanes, bits=None):
+    residual, peak = [], 0
+    for s in range(model.SEGMENTS):
+        sums = [[0, 0] for _ in range(lanes)]
+        for n in range(s * model.SEGMENT_LENGTH, (s + 1) * model.SEGMENT_LENGTH):
+            theta = estimate.phi + estimate.w * n
+            _, _, u = model.lane_symbol(samples[n], chips[n], theta, estimate.pa, estimate.da)
+            part = sums[n % lanes]
+            for k in (0, 1):
+                part[k] += u[k]
+                peak = max(peak, abs(part[k]))
+                if bits:
+                    part[k] = model.signed(part[k], bits)
+        residual.append(tuple(sum(part[k] for part in sums) for k in (0, 1)))
+    return residual, peak
+
+
+# the whole burst from lane sums, and the largest lane and segment sums of both refinement passes
+def demodulate_lanes(samples, seed, level, scale, lanes, bits=None):
+    chips = model.pilot_chips(seed)
+    _, corr_q, freq = model.writer_context(samples, chips)
+    estimate, _ = model.initial_estimate(corr_q, freq, level)
+    lane_peak = segment_peak = 0
+    for _ in (1, 2):
+        residual, peak = lane_pass(samples, chips, estimate, lanes, bits)
+        lane_peak = max(lane_peak, peak)
+        segment_peak = max(segment_peak, *(abs(value) for pair in residual for value in pair))
+        estimate, _, _ = model.refinement_update(residual, estimate, level)
+    soft, _ = model.output_pass(samples, chips, estimate, model.soft_gain(estimate.da, scale))
+    return (model.pack_words(soft), estimate.w >> 8, estimate.pa), lane_peak, segment_peak
+
+
+def write_case(directory, name, bursts):
+    inputs, outputs, config, status, results = [], [], [], [], []
+    for samples, seed, level, scale in bursts:
+        result = model.demodulate(samples, seed, level, scale)
+        inputs += [(i & 0xFF) << 8 | (q & 0xFF) for i, q in samples]
+        outputs += result.words
+        config += [seed, level, scale]
+        status += [result.last_freq, result.last_level]
+        results.append(result)
+    write_hex(directory / f"{name}_in.hex", inputs)
+    write_hex(directory / f"{name}_out.hex", outputs)
+    write_hex(directory / f"{name}_cfg.hex", config)
+    write_hex(directory / f"{name}_status.hex", status)
+    return results
+
+
 def generate(directory):
     directory.mkdir(parents=True, exist_ok=True)
-    inputs, outputs, config, status = [], [], [], []
-    rows = []
+    bursts, rows = [], []
 
     for index, (offset, seed, level_db, amplitude, esn0_db, scale, *register) in enumerate(workload()):
         channel_level = pilot_level(level_db)
         level = register[0] if register else channel_level
         samples, data, phase0 = make_burst(index, offset, seed, channel_level, amplitude, esn0_db)
-        result = model.demodulate(samples, seed, level, scale)
+        bursts.append((samples, seed, level, scale, data, phase0, offset, channel_level, amplitude, esn0_db))
 
-        inputs += [(i & 0xFF) << 8 | (q & 0xFF) for i, q in samples]
-        outputs += result.words
-        config += [seed, level, scale]
-        status += [result.last_freq, result.last_level]
-
+    results = write_case(directory, "workload", [burst[:4] for burst in bursts])
+    for index, (burst, result) in enumerate(zip(bursts, results)):
+        _, seed, level, scale, data, phase0, offset, channel_level, amplitude, esn0_db = burst
         unit = 2 * math.pi / (1 << 24)
         final = result.trace["refined2"]
         errors = symbol_errors(result.trace["soft"], data)
@@ -128,11 +194,6 @@ def generate(directory):
             "last_level": f"0x{result.last_level:03x}",
         })
 
-    write_hex(directory / "workload_in.hex", inputs)
-    write_hex(directory / "workload_out.hex", outputs)
-    write_hex(directory / "workload_cfg.hex", config)
-    write_hex(directory / "workload_status.hex", status)
-
     with open(directory / "workload_summary.txt", "w") as handle:
         handle.write(f"# {MARK}\n")
         handle.write("# esn0_db is the data symbol energy (2 * amplitude^2) over the noise density, without the pilot\n")
@@ -140,24 +201,59 @@ def generate(directory):
         handle.write("# phase_err_rad is the error at symbol 0\n")
         handle.write(" ".join(rows[0]) + "\n")
         handle.writelines(" ".join(row.values()) + "\n" for row in rows)
+
+    extremes = [(extreme_burst(seed), seed, level, scale) for seed, level, scale in extreme()]
+    results = write_case(directory, "extreme", extremes)
+    for index, ((samples, seed, level, scale), result) in enumerate(zip(extremes, results)):
+        final = result.trace["refined1"]
+        row = {"case": f"extreme{index}", "seed": f"0x{seed:04x}", "level": f"0x{level:03x}",
+               "pa": f"{final.pa}", "da": f"{final.da}"}
+        for lanes in (2, 4):
+            exact, lane_peak, segment_peak = demodulate_lanes(samples, seed, level, scale, lanes)
+            if exact != (result.words, result.last_freq, result.last_level):
+                raise SystemExit(f"extreme burst {index}: the sums of {lanes} lanes disagree with the model")
+            bits = signed_bits(lane_peak)
+            narrow, _, _ = demodulate_lanes(samples, seed, level, scale, lanes, bits - 1)
+            wrong = sum(got != want for got, want in zip(narrow[0], exact[0]))
+            wrong += (narrow[1] != exact[1]) + (narrow[2] != exact[2])
+            if wrong == 0:
+                raise SystemExit(f"extreme burst {index} does not show a {bits - 1}-bit lane sum at {lanes} lanes")
+            row[f"lane_sum_{lanes}"] = f"{lane_peak}"
+            row[f"lane_bits_{lanes}"] = f"{bits}"
+            row[f"wrong_{lanes}"] = f"{wrong}"
+        row["segment_sum"] = f"{segment_peak}"
+        row["segment_bits"] = f"{signed_bits(segment_peak)}"
+        row["per_symbol"] = f"{segment_peak / model.SEGMENT_LENGTH:.0f}"
+        rows.append(row)
+
+    with open(directory / "extreme_summary.txt", "w") as handle:
+        handle.write(f"# {MARK}\n")
+        handle.write("# pilot alone at full scale with PILOT_LEVEL 0xfff and no frequency offset\n")
+        handle.write("# pa and da are those of refinement 2\n")
+        handle.write("# lane_sum_N is the largest |sum| in one lane's part of a segment with N lanes, in either\n")
+        handle.write("# refinement pass, and segment_sum the largest |R[s]|\n")
+        handle.write("# the bits columns give the signed widths that hold them\n")
+        handle.write("# wrong_N counts output words and status values changed by a lane sum one bit narrower\n")
+        handle.write(" ".join(rows[-1]) + "\n")
+        handle.writelines(" ".join(row.values()) + "\n" for row in rows[len(bursts):])
     return rows
 
 
-def check(directory):
-    inputs = read_hex(directory / "workload_in.hex")
-    outputs = read_hex(directory / "workload_out.hex")
-    config = read_hex(directory / "workload_cfg.hex")
-    status = read_hex(directory / "workload_status.hex")
+def check_case(directory, name):
+    inputs = read_hex(directory / f"{name}_in.hex")
+    outputs = read_hex(directory / f"{name}_out.hex")
+    config = read_hex(directory / f"{name}_cfg.hex")
+    status = read_hex(directory / f"{name}_status.hex")
 
     bursts = len(config) // 3
     expected_lengths = {"in": (len(inputs), bursts * model.SYMBOLS),
                         "out": (len(outputs), bursts * model.OUTPUT_WORDS),
                         "cfg": (len(config), bursts * 3),
                         "status": (len(status), bursts * 2)}
-    failures = [f"{name}: {got} lines, expected {want}"
-                for name, (got, want) in expected_lengths.items() if got != want]
+    failures = [f"{name} {kind}: {got} lines, expected {want}"
+                for kind, (got, want) in expected_lengths.items() if got != want]
     if bursts == 0:
-        failures.append("cfg: no bursts")
+        failures.append(f"{name} cfg: no bursts")
 
     for burst in range(bursts if not failures else 0):
         seed, level, scale = config[3 * burst:3 * burst + 3]
@@ -169,20 +265,26 @@ def check(directory):
         mismatches = [m for m in range(model.OUTPUT_WORDS) if outputs[base + m] != result.words[m]]
         if mismatches:
             m = mismatches[0]
-            failures.append(f"burst {burst}: {len(mismatches)} output words differ, first word {m}: "
+            failures.append(f"{name} burst {burst}: {len(mismatches)} output words differ, first word {m}: "
                             f"file {outputs[base + m]:04x}, model {result.words[m]:04x}")
         want = [result.last_freq, result.last_level]
         got = status[2 * burst:2 * burst + 2]
         if got != want:
-            failures.append(f"burst {burst}: status file {got[0]:04x} {got[1]:04x}, "
+            failures.append(f"{name} burst {burst}: status file {got[0]:04x} {got[1]:04x}, "
                             f"model {want[0]:04x} {want[1]:04x}")
+    return bursts, len(outputs), failures
 
+
+def check(directory):
+    failures = []
+    for name in ("workload", "extreme"):
+        bursts, words, found = check_case(directory, name)
+        failures += found
+        if not found:
+            print(f"PASS {name}: {bursts} bursts, {words} output words match the model")
     for failure in failures:
         print(f"FAIL {failure}")
-    if failures:
-        return 1
-    print(f"PASS {bursts} bursts, {len(outputs)} output words match the model")
-    return 0
+    return 1 if failures else 0
 
 
 def main():

@@ -1,12 +1,20 @@
 `timescale 1ns/1ps
 
-module clary_bdm_tb;
+module clary_bdm_tb #(
+  parameter int LANES = 2
+);
 
   localparam int BURSTS = 8;
+  localparam int EXTREME = BURSTS;
+  localparam int CASE_BURSTS = BURSTS + 2;
   localparam int SAMPLES = 4096;
   localparam int WORDS = 2048;
-  localparam int INTERVAL = 4608;
-  localparam int LATENCY_LIMIT = 2250;
+
+  // each refinement pass reads SAMPLES / LANES cycles, so fewer lanes add twice the excess over 1,024
+  localparam int PASS_CYCLES = SAMPLES / LANES;
+  localparam int PASS_EXCESS = 2 * (PASS_CYCLES - 1024);
+  localparam int INTERVAL = 4608 + PASS_EXCESS;
+  localparam int LATENCY_LIMIT = 2250 + PASS_EXCESS;
   localparam int BURST_AFTER_RESET = 4;
   localparam int RELEASE_OFFSETS = 19;
   localparam real SCAN_PERIOD_NS = 40.0;
@@ -109,18 +117,24 @@ module clary_bdm_tb;
     .rst_n(rst_n)
   );
 
+  // The design keeps its default LANES, because its netlists have no parameter to override.
+  // make test-lanes4 sets the bench's count with -P and the design's with a defparam.
+  initial
+    if (LANES != 2 && LANES != 4)
+      fail($sformatf("LANES = %0d, the specification allows 2 or 4", LANES));
+
   // run settings
   real period_ns = 10.0;
   real function_period_ns = 10.0;
   int seed = 1;
   string test_name = "";
-  int watchdog_cycles = 400000;
+  int watchdog_cycles = 0;
 
   // vectors
-  logic [16:0] in_mem [BURSTS*SAMPLES];
-  logic [16:0] out_mem [BURSTS*WORDS];
-  logic [16:0] cfg_mem [BURSTS*3];
-  logic [16:0] status_mem [BURSTS*2];
+  logic [16:0] in_mem [CASE_BURSTS*SAMPLES];
+  logic [16:0] out_mem [CASE_BURSTS*WORDS];
+  logic [16:0] cfg_mem [CASE_BURSTS*3];
+  logic [16:0] status_mem [CASE_BURSTS*2];
   int default_burst = -1;
 
   int errors = 0;
@@ -186,8 +200,9 @@ module clary_bdm_tb;
   // watchdog
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    watchdog_cycles = 90 * INTERVAL;
     if (test_name == "reset_min")
-      watchdog_cycles = 700000;
+      watchdog_cycles = 150 * INTERVAL;
     #1;
     wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
@@ -195,8 +210,8 @@ module clary_bdm_tb;
     $finish;
   end
 
-  // expected output
-  typedef struct {
+  // expected output, packed and queued as a vector for Icarus Verilog
+  typedef struct packed {
     int burst;
     int last_edge;
     int kind;
@@ -204,7 +219,7 @@ module clary_bdm_tb;
     bit timed;
   } expect_t;
 
-  expect_t expect_queue [$];
+  logic [$bits(expect_t)-1:0] expect_queue [$];
   int next_buffer = 0;
   expect_t current;
   bit output_active = 1'b0;
@@ -311,6 +326,9 @@ module clary_bdm_tb;
             current.timed = 1'b0;
           end else begin
             current = expect_queue.pop_front();
+            if (cycle - current.last_edge < 2 * PASS_CYCLES)
+              fail($sformatf("burst %0d latency %0d cycles, shorter than two refinement passes at %0d lanes",
+                             current.burst, cycle - current.last_edge, LANES));
             if (current.timed) begin
               if (cycle - current.last_edge > latency_max)
                 latency_max = cycle - current.last_edge;
@@ -566,13 +584,15 @@ module clary_bdm_tb;
 
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
     bit unused;
+    bit out_bit;
     tap_begin();
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int b = 0; b < 4; b++) begin
-      tap_step(b == 3 || b == tap_pause_at, code[b], captured[b]);
+      tap_step(b == 3 || b == tap_pause_at, code[b], out_bit);
+      captured[b] = out_bit;
       if (b == tap_pause_at && b != 3)
         tap_pause();
     end
@@ -655,9 +675,11 @@ module clary_bdm_tb;
   // vector files
   task automatic load_vectors();
     int handle;
-    string names [4];
+    string names [8];
     names = '{"tests/cases/workload_in.hex", "tests/cases/workload_out.hex",
-              "tests/cases/workload_cfg.hex", "tests/cases/workload_status.hex"};
+              "tests/cases/workload_cfg.hex", "tests/cases/workload_status.hex",
+              "tests/cases/extreme_in.hex", "tests/cases/extreme_out.hex",
+              "tests/cases/extreme_cfg.hex", "tests/cases/extreme_status.hex"};
     foreach (names[f]) begin
       handle = $fopen(names[f], "r");
       if (handle == 0) begin
@@ -675,8 +697,14 @@ module clary_bdm_tb;
     $readmemh(names[1], out_mem);
     $readmemh(names[2], cfg_mem);
     $readmemh(names[3], status_mem);
+    $readmemh(names[4], in_mem, EXTREME*SAMPLES);
+    $readmemh(names[5], out_mem, EXTREME*WORDS);
+    $readmemh(names[6], cfg_mem, EXTREME*3);
+    $readmemh(names[7], status_mem, EXTREME*2);
     if (in_mem[BURSTS*SAMPLES - 1][16] || out_mem[BURSTS*WORDS - 1][16] || cfg_mem[BURSTS*3 - 1][16]
-        || status_mem[BURSTS*2 - 1][16]) begin
+        || status_mem[BURSTS*2 - 1][16] || in_mem[CASE_BURSTS*SAMPLES - 1][16]
+        || out_mem[CASE_BURSTS*WORDS - 1][16] || cfg_mem[CASE_BURSTS*3 - 1][16]
+        || status_mem[CASE_BURSTS*2 - 1][16]) begin
       fail("vector files are short");
       $display("BENCH FAIL");
       $finish;
@@ -739,7 +767,7 @@ module clary_bdm_tb;
           if (b + 1 < BURSTS)
             write_config(b + 1);
           if (b > 0) begin
-            wait_outputs(b, start + b*INTERVAL + 4400);
+            wait_outputs(b, start + (b - 1)*INTERVAL + SAMPLES + LATENCY_LIMIT + WORDS + 100);
             check_status(b - 1);
             spi_check(REG_BURST_COUNT, 16'(b));
           end
@@ -787,7 +815,7 @@ module clary_bdm_tb;
 
     start = cycle;
     check_defaults();
-    at_cycle(start + 20000);
+    at_cycle(start + 3*INTERVAL + 6000);
     check_defaults();
     if (out_valid_cycles != 0)
       fail("out_valid rose while idle");
@@ -884,7 +912,6 @@ module clary_bdm_tb;
     logic [15:0] data;
     logic [15:0] value;
     logic [15:0] patterns [4];
-    int counts [$];
     int results [];
     int start;
     int burst;
@@ -960,17 +987,15 @@ module clary_bdm_tb;
     wait_word(0, last_edge + LATENCY_LIMIT + 10);
     done_edge = cycle + WORDS;
     at_cycle(done_edge - 260);
-    repeat (5) begin
+    results = new [5];
+    foreach (results[k]) begin
       spi_read(REG_BURST_COUNT, data);
-      counts.push_back(int'(data));
+      results[k] = int'(data);
     end
-    results = new [counts.size()];
-    foreach (counts[k])
-      results[k] = counts[k];
     check_order("burst count read across its increment", results, 0);
-    foreach (counts[k])
-      if (counts[k] > 1)
-        fail($sformatf("burst count read %0d", counts[k]));
+    foreach (results[k])
+      if (results[k] > 1)
+        fail($sformatf("burst count read %0d", results[k]));
     wait_cycles(4);
     if (irq !== 1'b1 || irq_rise_cycle < out_valid_fall_cycle || irq_rise_cycle > out_valid_fall_cycle + 2)
       fail($sformatf("irq rose at cycle %0d, out_valid fell at %0d", irq_rise_cycle, out_valid_fall_cycle));
@@ -1093,9 +1118,11 @@ module clary_bdm_tb;
   // overrun and truncation
   task automatic test_drops();
     int start;
+    bit fourth_timed;
     int buffer;
     int last_word;
     int offset;
+    int accept_offset;
     int results [];
     logic [15:0] data;
 
@@ -1120,10 +1147,12 @@ module clary_bdm_tb;
     wait_outputs(1, last_edge + LATENCY_LIMIT + WORDS + 50);
     check_status(1);
 
-    // four bursts with no gap, the third finds both buffers held
+    // four bursts with no gap, the third finds both buffers held. The fourth waits for the engine
+    // to finish the first two, which with two lanes takes longer than its own input
     $display("drops: overrun");
     write_config(2);
     start = cycle + 100;
+    fourth_timed = 4*SAMPLES >= SAMPLES + 2*(LATENCY_LIMIT + WORDS);
     buffer = next_buffer;
     fork
       begin
@@ -1136,7 +1165,7 @@ module clary_bdm_tb;
         if (irq_rise_cycle < first_edge || irq_rise_cycle > first_edge + 4)
           fail($sformatf("overrun reported at cycle %0d, dropped burst began at %0d", irq_rise_cycle, first_edge));
         drive_samples(5, SAMPLES);
-        expect_burst(5, last_edge, EXACT, -1, 1'b1);
+        expect_burst(5, last_edge, EXACT, -1, fourth_timed);
         idle_inputs();
       end
       begin
@@ -1235,6 +1264,43 @@ module clary_bdm_tb;
       wait_idle(cycle + 2*INTERVAL);
     end
     check_order("burst against the end of a pass (1 = accepted)", results, 0);
+
+    // a full burst from the first cycle its buffer is free, as the engine takes the other buffer and reads
+    // the single store of segment correlations that the new burst starts to overwrite
+    $display("drops: full burst on the release of its buffer");
+    accept_offset = 2;
+    for (int k = RELEASE_OFFSETS - 1; k >= 0; k--)
+      if (results[k] == 1)
+        accept_offset = k - RELEASE_OFFSETS + 2;
+    spi_write(REG_IRQ_STATUS, 16'h0007);
+    write_config(3);
+    start = cycle + 20;
+    fork
+      begin
+        at_cycle(start - 1);
+        drive_samples(3, SAMPLES);
+        expect_burst(3, last_edge, EXACT, -1, 1'b1);
+        drive_samples(4, SAMPLES);
+        expect_burst(4, last_edge, EXACT, -1, 1'b0);
+        idle_inputs();
+      end
+      begin
+        at_cycle(start + 200);
+        write_config(4);
+        at_cycle(start + SAMPLES + 200);
+        write_config(5);
+      end
+    join
+    wait_word(0, cycle + LATENCY_LIMIT);
+    last_word = cycle - word_index + WORDS;
+    at_cycle(last_word + accept_offset - 1);
+    $display("drops: full burst starting %0d cycles from the last word", accept_offset);
+    drive_samples(5, SAMPLES);
+    expect_burst(5, last_edge, EXACT, -1, 1'b0);
+    idle_inputs();
+    wait_idle(cycle + 2*INTERVAL);
+    check_status(5);
+    spi_check(REG_IRQ_STATUS, 16'h0001);
   endtask
 
   // rst_n pulse after a given rising SCK edge of the next frame
@@ -1481,7 +1547,9 @@ module clary_bdm_tb;
     spi_write(REG_CONTROL, 16'h0001);
     write_config(2);
     burst_at(cycle + 20, 2);
-    wait_cycles($urandom_range(100, 2000));
+
+    // anywhere in the two refinement passes
+    wait_cycles($urandom_range(100, 2*PASS_CYCLES - 48));
     fork
       tap_dr(60, {32'($urandom), 32'($urandom)}, captured);
       begin
@@ -1730,27 +1798,55 @@ module clary_bdm_tb;
     check_equal("words sampled on out_clk", hub_words, WORDS);
   endtask
 
+  // full-scale pilot bursts that take the lane residual sums to their largest values, one in each buffer
+  task automatic test_extreme();
+    for (int k = 0; k < 2; k++) begin
+      write_config(EXTREME + k);
+      burst_at(cycle + 20, EXTREME + k);
+      $display("burst %0d in at cycles %0d to %0d", EXTREME + k, first_edge, last_edge);
+      wait_outputs(k + 1, last_edge + LATENCY_LIMIT + WORDS + 50);
+      check_status(EXTREME + k);
+    end
+  endtask
+
   initial begin
+    int seed_state;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+
+    // Icarus Verilog writes the next state back into the argument
+    seed_state = seed;
+    void'($urandom(seed_state));
     void'($value$plusargs("test=%s", test_name));
     load_vectors();
     power_on();
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "quarter": test_quarter();
-      "idle": test_idle();
-      "registers": test_registers();
-      "drops": test_drops();
-      "resets": test_resets();
-      "reset_min": test_reset_min();
-      "modes": test_modes();
-      "mbist": test_mbist();
-      "outclk": test_outclk();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    $display("test %s seed %0d period %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES);
+
+    // an if chain, because Icarus Verilog mismatches a case on a string
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "quarter")
+      test_quarter();
+    else if (test_name == "idle")
+      test_idle();
+    else if (test_name == "registers")
+      test_registers();
+    else if (test_name == "drops")
+      test_drops();
+    else if (test_name == "resets")
+      test_resets();
+    else if (test_name == "reset_min")
+      test_reset_min();
+    else if (test_name == "modes")
+      test_modes();
+    else if (test_name == "mbist")
+      test_mbist();
+    else if (test_name == "outclk")
+      test_outclk();
+    else if (test_name == "extreme")
+      test_extreme();
+    else
+      fail($sformatf("unknown test '%s'", test_name));
     wait_idle(cycle + 3 * INTERVAL);
     wait_cycles(20);
     $display("test %s done at cycle %0d, %0d bursts out, %0d errors", test_name, cycle, bursts_out, errors);

@@ -61,12 +61,12 @@ if [ $status -ne 0 ] || [ ! -x "$out/obj/sim" ]; then
 fi
 echo "build $(( $(date +%s) - start )) s"
 
-# windows in in_clk cycles, a slot being 4,608 cycles: full load from the first sample of burst 2, one in
-# four over the second period of four slots, idle from cycle 3,000, after the register reads that open the run
+# windows in in_clk cycles, a slot being 6,656 cycles with two lanes: full load from the first sample of burst 2,
+# one in four over the second period of four slots, idle from cycle 3,000, after the register reads that open the run
 declare -A windows=(
-    [workload]="+window_anchor=burst +window_offset=9216 +window_cycles=18432"
-    [quarter]="+window_anchor=burst +window_offset=18432 +window_cycles=18432"
-    [idle]="+window_anchor=start +window_offset=3000 +window_cycles=13824"
+    [workload]="+window_anchor=burst +window_offset=13312 +window_cycles=26624"
+    [quarter]="+window_anchor=burst +window_offset=26624 +window_cycles=26624"
+    [idle]="+window_anchor=start +window_offset=3000 +window_cycles=19968"
     [mbist]="+window_anchor=start +window_offset=100 +window_cycles=38000"
 )
 runs=(workload quarter idle mbist)
