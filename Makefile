@@ -109,7 +109,7 @@ $(BUILD)/final/clary_bdm.gds: $(STAMPS)/6_finish.sha
 	$(call run_stage,6_finish,openroad -no_init -exit flow/finish.tcl)
 
 # hand-off views: LEF, Liberty for each corner, netlists, SPEF for each corner, SDC for each mode, GDS
-.PHONY: views check-views
+.PHONY: views check-views views-commit check-model
 views: $(BUILD)/views/clary_bdm.lef
 
 $(STAMPS)/7_views.sha: $(BUILD)/final/clary_bdm.gds FORCE
@@ -122,6 +122,18 @@ $(BUILD)/views/clary_bdm.lef: $(STAMPS)/7_views.sha
 check-views:
 	$(call run_stage,check_views,openroad -no_init -exit flow/check_views.tcl)
 
+# the views that the sign-off compares with a fresh build are committed under views/
+COMMITTED_VIEWS := clary_bdm.lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,clary_bdm_$(corner).lib) \
+    $(foreach mode,func shift bist,clary_bdm_$(mode).sdc)
+
+views-commit: views
+	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
+
+# timing models in a wrapper against flat timing of the netlist and SPEF
+check-model: views
+	$(call run_stage,check_model,sta -no_init -exit flow/check_model.tcl)
+	@cat $(BUILD)/reports/check_model.txt
+
 check-floorplan: $(BUILD)/3_2_place.odb
 	$(call run_stage,check_floorplan,openroad -no_init -exit flow/check_floorplan.tcl)
 	@cat $(BUILD)/reports/check_floorplan.txt
@@ -131,11 +143,15 @@ clean:
 	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v $(BUILD)/final $(BUILD)/views
 
 # continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test xcheck scan mbist check-chip pinout power antenna signoff
+.PHONY: ci test test-lanes4 xcheck scan mbist check-chip pinout power antenna signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
 	signoff run signoff/clary_bdm.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# every bench run at four lanes, the configuration that the chip does not build
+test-lanes4:
+	tests/lanes4/run.sh
 
 # four-state simulation of the control outputs after reset
 xcheck:
@@ -148,6 +164,17 @@ scan: $(BUILD)/3_2_place.odb
 # march c- through the tap, fault-free and with a fault in each sram
 mbist:
 	tests/mbist/run.sh
+
+# tester files from the routed chip, every vector file played on the routed netlist, and the scan capture
+# checked against the synthesized netlist
+.PHONY: tester sdf-sim
+tester: $(BUILD)/final/clary_bdm.gds
+	tests/tester/run.sh --db $(BUILD)/final/clary_bdm.odb --synth $(BUILD)/1_synth.v --out $(BUILD)/tester
+
+# scan shift, memory BIST and the tester vectors with the SDF of the slow and fast corners
+sdf-sim: tester views
+	tests/sdf/run.sh --db $(BUILD)/final/clary_bdm.odb --tester $(BUILD)/tester --out $(BUILD)/sdf \
+	    --spef-slow $(BUILD)/views/clary_bdm_slow_1p08V_125C.spef --spef-fast $(BUILD)/views/clary_bdm_fast_1p32V_m40C.spef
 
 # clock insertion, utilization, clock-gate share, pinout and signal layers of the finished chip
 check-chip: $(BUILD)/final/clary_bdm.gds
@@ -162,11 +189,22 @@ power: $(BUILD)/final/clary_bdm.gds
 antenna: $(BUILD)/final/clary_bdm.gds
 	tests/antenna/run.sh
 
+# setup and hold slack at the sram pins, a session for each mode and corner
+.PHONY: macro-pins
+macro-pins: views
+	@for mode in func bist; do \
+	    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner openroad -no_init -exit flow/check_macro_pins.tcl \
+	            > $(LOGS)/macro_pins_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/macro_pins_$${mode}_$$corner.log; exit 1; }; \
+	        cat $(BUILD)/reports/macro_pins_$${mode}_$$corner.txt; \
+	    done; \
+	done
+
 # the pinout table of doc/pinout.rst, from the finished chip
 pinout: $(BUILD)/final/clary_bdm.gds
 	CHECK_DB=$(BUILD)/final/clary_bdm.odb PINOUT_FILE=doc/pinout.rst openroad -no_init -exit flow/write_pinout.tcl
 
-ci: test xcheck mbist place check-floorplan scan
+ci: test test-lanes4 xcheck mbist place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off of the finished chip and the project's own scripts on it; every step runs, and
@@ -183,8 +221,10 @@ signoff: $(FINAL).gds views
 	    "python3 flow/check_layers.py $(FINAL).def --report $(BUILD)/reports/check_layers.txt" \
 	    "tests/power/run.sh --netlist $(FINAL).v --spef $(FINAL).spef" \
 	    "tests/antenna/run.sh --gds $(FINAL)_unfilled.gds" \
+	    "$(MAKE) macro-pins" \
 	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
-	    "python3 flow/ir_map.py $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png"; do \
+	    "python3 flow/ir_map.py $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png" \
+	    "python3 flow/exception_table.py --report $(SIGNOFF_OUT)/whole/report.json --work $(BUILD)/exceptions --out $(BUILD)/reports/exceptions.txt"; do \
 	    echo "== $$step"; \
 	    $$step || failed="$$failed|$$step"; \
 	done; \

@@ -239,3 +239,53 @@ worked through the same way.
      - Accepted. The turnarounds came out shorter than budgeted, and the
        measured latency is 2,214 cycles against the bound of 2,250.
      - ``test=workload`` (``latency_cycles``)
+
+
+Two-lane revision
+-----------------
+
+The change from four lanes to two after the first synthesis was reviewed the
+same way, by working the two-lane data flow, the widths and the floorplan
+through by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - The lane shares one soft multiplier between I and Q, which serves while
+       a lane reads every other cycle. With two lanes each lane reads every
+       cycle in the output pass, so the next symbol's load overwrites Q before
+       it is scaled and every output byte carries the next symbol's I in both
+       nibbles.
+     - serious
+     - Each lane scales I and Q of one symbol in the same cycle with two soft
+       multipliers, at both lane counts.
+     - ``test=workload`` bit-exact at LANES = 2 and at LANES = 4
+       (``make test-lanes4``)
+   * - 22
+     - With two lanes each lane sums 128 symbols per segment. At
+       PILOT_LEVEL 0xFFF, full-scale samples and zero frequency, refinement 2
+       gives about 135,000 per symbol, so the sum wraps a 25-bit accumulator
+       while the model forms the 27-bit segment sum exactly.
+     - serious
+     - The lane accumulators are sized for 256 / LANES symbols, 26 bits at two
+       lanes, and every accumulator width in the specification is derived for
+       the lane count.
+     - ``test=extreme`` bit-exact at LANES = 2, and failing on an RTL copy
+       whose accumulator is cut to 25 bits
+   * - 23
+     - The floorplan sized the core at 26.5 um2 per planned cell, which for
+       the two-lane cell count gives a core near 1,780 um and a die over the
+       area goal.
+     - minor
+     - The core is sized from the two-lane synthesized area with the growth
+       measured on the routed four-lane chip (scan flops, tree, repair and
+       ECO cells, 1.14) and 1% for spare cells.
+     - floorplan record of the two-lane chip, the die area goal of the
+       sign-off

@@ -214,8 +214,10 @@ carries symbol 2m in bits 7:0 and symbol 2m + 1 in bits 15:8. Each byte holds
 soft I in its upper four bits and soft Q in its lower four, both in two's
 complement. ``out_soft`` is defined only while ``out_valid`` is high.
 
-Without contention the first word of a burst is at the east pads at most 2,250
-cycles after its last sample at the west pads.
+Without contention the first word of a burst is at the east pads at most 4,298
+cycles after its last sample at the west pads, and the chip accepts a burst
+every 6,656 cycles. The four-lane configuration of the RTL (LANES = 4, not
+built) has bounds of 2,250 and 4,608 cycles.
 
 
 Registers

@@ -8,7 +8,7 @@ the hub's decoder. For every burst the chip estimates frequency, phase and gain
 from the superimposed pilot and delivers 4-bit soft decisions for I and Q.
 
 The chip is built in IHP SG13G2 as one flat level, ``clary_bdm``. It contains a
-ring of 66 pads, eight RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs and about 42,000
+ring of 66 pads, eight RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs and about 43,000
 standard cells with two lanes, and runs on one 100 MHz core clock. Everything
 seen at the ports and registers is specified in the interface specification
 (Clary-BDM interface). This document gives the function, the arithmetic and the
@@ -394,15 +394,20 @@ Chip top                          ``clary_bdm``, ``bdm_core``     pad cells, cor
 ================================  ==============================  ================================================  =============
 
 The planned total was about 32,000 cells with four lanes. The first synthesis
-counted 52,970 with four lanes, about 7,500 a lane, so the chip is built with
-two lanes and planned at about 40,000 cells. The two-lane synthesis of the RTL
-as it stands counts 41,947 standard cells: 9,649 and 9,882 for the two lanes
-(each with its clock gate), 13,359 for the estimator, 6,677 for the writer, 68
-for the packer, 972 for the register file, 548 for the TAP and MBIST
-controller, 61 for each SRAM wrapper and 309 for the core's memory selection and
-scan output multiplexer. The second soft multiplier costs about 2,000 cells a
-lane, twice the plan's figure. With LANES = 4 the same RTL synthesizes to 61,112
-standard cells.
+(run synth_01) counted 52,970 with four lanes, about 7,500 a lane, so the chip
+is built with two lanes. The two-lane synthesis (run synth_02) counts 42,792
+standard cells: 9,979 and 10,386 for the two lanes (each with its clock gate),
+13,370 for the estimator, 6,677 for the writer, 68 for the packer, 972 for the
+register file, 548 for the TAP and MBIST controller, 61 for each SRAM wrapper
+and 309 for the core's memory selection and scan output multiplexer. The
+planned size is therefore about 43,000 cells. It is above the first plan's
+32,000 for three reasons: the estimator is 13,370 cells against 6,000 planned,
+because its CORDIC, rotation and update arithmetic is wider than the plan
+assumed; each lane is about 10,000 cells against 4,500, because its NCO, sine
+table, derotator and residual correlation came out larger; and the second soft
+multiplier that two lanes need costs about 2,000 cells a lane, twice the plan's
+figure. Nothing is padded and no function is cut. With LANES = 4 the same RTL
+synthesizes to 61,246 standard cells.
 
 The SRAM wrapper instance u_sram_<bank>_<buffer> holds the macro as u_macro.
 The eight wrappers are written out by name. The lanes are generated from LANES:
@@ -758,45 +763,51 @@ Floorplan
 ---------
 
 The core is square, at 52% utilization of the routed chip counting cells and
-macros. Synthesis gives about 20 um2 per cell. Scan adds about 14.5 um2 per
-flop, which is about 2.4 um2 per cell if one cell in six is a flop, and the
-clock tree and repair add another 15 to 20%, so the routed chip needs about
-(20 + 2.4) x 1.18 = 26.5 um2 per cell. The macro is 236.8 um by 336.46 um, or
-79,674 um2. The core side then follows::
+macros. It is sized from the synthesized netlist (the floorplan stage reads
+it) with the growth measured on the routed four-lane chip of run signoff_03.
+There the synthesized cells with their scan flops (684,635 um2, counting
+14.5 um2 more for each flop's scan twin) grew to 780,493 um2 routed through
+the clock tree, repair and the ECO stage, a factor of 1.14. Spare cells add
+about 1% more, so the factor used is 1.15. The macro is 236.8 um by 336.46 um,
+or 79,674 um2. For the two-lane netlist of run synth_02 the core side follows::
 
-    cells    32,000 x 26.5 um2         =   848,000 um2
-    macros   8 x 79,674 um2            =   637,390 um2
-    core     1,485,390 um2 / 0.52      = 2,856,520 um2
-    side     sqrt(2,856,520 um2)       =     1,690 um
+    synthesized cells  42,792, 3,145 of them flops    =   507,217 um2
+    scan flops         3,145 x 14.5 um2               =    45,602 um2
+    routed cells       (507,217 + 45,602) x 1.15      =   635,743 um2
+    macros             8 x 79,674 um2                 =   637,390 um2
+    core               1,273,133 um2 / 0.52           = 2,448,332 um2
+    side               sqrt(2,448,332 um2)            =     1,565 um
 
-The first synthesis and placement correct the cell figure, and the side is fixed
-at RTL freeze. The die adds, on every side, about 60 um for the core ring and
-its clearance, 180 um of pad cells and 140 um for the bond pads and the seal
+The side is rounded to the site and row grid, 1,564.80 um by 1,564.92 um, and
+fixed at RTL freeze. The die adds, on every side, about 60 um for the core ring
+and its clearance, 180 um of pad cells and 140 um for the bond pads and the seal
 ring::
 
-    die side  1,690 + 2 x (60 + 180 + 140)  = 2,450 um
-    pad edge  2,450 - 2 x (180 + 140)       = 1,810 um between the corner cells
+    die side  1,565 + 2 x (60 + 180 + 140)  = 2,327 um, 5.41 mm2
+    pad edge  2,327 - 2 x (180 + 140)       = 1,687 um between the corner cells
 
-Each pad cell is 80 um wide. The east and west edges hold 18 pads, 1,440 um,
-so their pitch is 1,810 / 18, about 100 um. The north and south edges hold 15
-pads, 1,200 um, at a pitch of 1,810 / 15, about 120 um.
+The specification's die area goal is 5.5 mm2, which leaves room for about 4%
+more routed cell area than the estimate. Each pad cell is 80 um wide. The east
+and west edges hold 18 pads, 1,440 um, at a pitch of about 90 um, and the north
+and south edges 15 pads, 1,200 um, at a pitch of about 112 um.
 
 The SRAMs stand in two rows of four, flush with the north and south core edges
-and about 40 um apart. A row is 4 x 236.8 + 3 x 40 = 1,067 um wide, which leaves
-about 620 um of the core width beside it, and the two rows take 673 um of the
-core height, which leaves about 1,017 um between them. The north row is in R0
+and 40 um apart. A row is 4 x 236.8 + 3 x 40 = 1,067 um wide, which leaves
+about 500 um of the core width beside it, and the two rows take 673 um of the
+core height, which leaves about 892 um between them. The north row is in R0
 and the south row in MX, so every pin edge faces the middle of the core. From
-west to east the north row holds bank 0 buffer 0, bank 0 buffer 1, bank 1
-buffer 0 and bank 1 buffer 1, and the south row the same for banks 2 and 3.
+west to east the north row holds bank 0 buffer 0, bank 0 buffer 1, bank 2
+buffer 0 and bank 2 buffer 1, the banks of lane 0, and the south row the same
+for banks 1 and 3, the banks of lane 1.
 
-Lanes 0 and 1 are placed below their macros and lanes 2 and 3 above theirs.
-The estimator and the MBIST controller fill a strip along the horizontal centre
-line, across the full core width, at equal distance from all four lanes. The
-writer and the input registers fill a band along the west edge, and the packer
-and the output registers a band along the east edge. The SPI logic is in the
-north-west corner and the TAP in the south-west corner. Placement regions hold
-each unit in its area, and soft blockages keep the channels between macros free
-of logic.
+Lane 0 is placed below the north row and lane 1 above the south row, each
+across the width of its row. The estimator and the MBIST controller fill a
+strip along the horizontal centre line, across the full core width, at equal
+distance from both lanes. The writer and the input registers fill a band along
+the west edge, and the packer and the output registers a band along the east
+edge. The SPI logic is in the north-west corner and the TAP in the south-west
+corner. Placement regions hold each unit in its area, and soft blockages keep
+the channels between macros free of logic.
 
 
 Clock tree
@@ -804,7 +815,7 @@ Clock tree
 
 The root is the ``in_clk`` pad at the middle of the west edge. A buffered trunk
 runs east along the centre strip. The unit clock gates (u_cg_writer,
-u_cg_lane0 to u_cg_lane3, u_cg_estimator, u_cg_packer and u_cg_mbist) sit at
+g_lane[0].u_cg and g_lane[1].u_cg, u_cg_estimator, u_cg_packer and u_cg_mbist) sit at
 taps of the trunk near their units, all at the same trunk depth, and the
 register file gates its own flops. Each macro has its own gate in its wrapper,
 tapped so that the macro clocks lead the flops by about 0.9 ns. The insertion
@@ -839,16 +850,16 @@ Budgets
 ======================  =====================================================
 Item                    Budget
 ======================  =====================================================
-Cells, whole chip       about 32,000, with a ceiling of 64,000 because
-                        synthesis settings alone move the count by half
-Core                    about 1,690 um square at 52% utilization of the
+Cells, whole chip       about 43,000 with two lanes (run synth_02), with the
+                        specification's ceiling of 64,000
+Core                    about 1,565 um square at 52% utilization of the
                         routed chip
-Die                     about 2,450 um square
+Die                     about 2,327 um square, at most 5.5 mm2
 Clock insertion         3.5 ns from the CLK pad, slow corner
 SRAM clock lead         about 0.9 ns ahead of the mean flop arrival
 Static IR drop          1.6% per rail at full-load power
-Latency                 2,250 cycles
-Burst interval          4,608 cycles
+Latency                 4,298 cycles with two lanes, 2,250 with four
+Burst interval          6,656 cycles with two lanes, 4,608 with four
 Idle power              15% of full load
 Quarter-load power      40% of full load
 Flops behind gates      at least 90%

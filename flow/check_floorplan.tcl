@@ -52,7 +52,8 @@ result utilization [expr {$utilization >= 44.0 && $utilization <= 56.0}] [format
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result "square core" [expr {abs($aspect - 1.0) < 0.01}] [format "%.1f x %.1f um" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
 
-# sram rows: north R0 against the top edge, south MX against the bottom edge, bank then buffer west to east
+# sram rows: even banks north in R0 against the top edge, odd banks south in MX against the bottom edge, bank then
+# buffer west to east
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -68,7 +69,7 @@ foreach inst $macros {
         lappend row_problems "$name unexpected"
         continue
     }
-    if {$bank < 2} {
+    if {$bank % 2 == 0} {
         set row north
         set flush [expr {[$box yMax] == [$core yMax]}]
         set wanted R0
@@ -83,7 +84,7 @@ foreach inst $macros {
     if {!$flush} {
         lappend row_problems "$name is not flush with the $row core edge"
     }
-    dict lappend rows $row [list [$box xMin] [expr {($bank % 2) * 2 + $buffer}] $name [$box xMax]]
+    dict lappend rows $row [list [$box xMin] [expr {($bank / 2) * 2 + $buffer}] $name [$box xMax]]
 }
 foreach row {north south} {
     set sorted [lsort -integer -index 0 [dict get $rows $row]]

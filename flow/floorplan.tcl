@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan flops add 14.5 um2 each, the clock tree and repair 15 to 20 percent more
+# scan flops add 14.5 um2 each; the tree, repair and ECO cells grew the four-lane chip of signoff_03 from
+# 684,635 um2 with scan flops to 780,493 um2 routed (1.14), and spare cells add about 1% more
 set scan_area [expr {14.5 * $flop_count}]
-set growth 1.175
+set growth 1.15
 set utilization 0.52
 set routed_area [expr {($cell_area + $scan_area) * $growth}]
 set core_side [expr {sqrt(($routed_area + $sram_area) / $utilization)}]
@@ -55,7 +56,7 @@ set handle [open $reports/floorplan_size.txt w]
 foreach line [list \
     [format "standard cells         %10.0f um2 (%d flops)" $cell_area $flop_count] \
     [format "scan flops             %10.0f um2 (14.5 um2 a flop)" $scan_area] \
-    [format "tree and repair        x %.3f" $growth] \
+    [format "tree, repair, spares   x %.3f" $growth] \
     [format "routed cells           %10.0f um2" $routed_area] \
     [format "macros                 %10.0f um2 (%d)" $sram_area $sram_count] \
     [format "core at %.0f%%           %10.0f um2, side %.1f um" [expr {100 * $utilization}] \
@@ -98,8 +99,9 @@ foreach inst [$block getInsts] {
     if {![regexp {u_sram_([0-3])_([01])\.u_macro$} [$inst getName] -> bank buffer]} {
         error "unexpected macro [$inst getName]"
     }
-    set x [expr {$sram_row_x + (($bank % 2) * 2 + $buffer) * $sram_step}]
-    if {$bank < 2} {
+    # even banks (lane 0) in the north row, odd banks (lane 1) in the south row
+    set x [expr {$sram_row_x + (($bank / 2) * 2 + $buffer) * $sram_step}]
+    if {$bank % 2 == 0} {
         set y [expr {$core_top - $sram_height}]
         set orientation R0
     } else {

@@ -54,7 +54,7 @@ hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 tee -q -o $reports/synth_stat_units.json stat -json -liberty $stdcell_lib -liberty $pad_lib -liberty $sram_lib
 tee -q -o $reports/synth_stat_units.txt stat -liberty $stdcell_lib -liberty $pad_lib -liberty $sram_lib
 
-# flat netlist keeps unit names as instance prefixes (u_core.u_lane0.*)
+# flat netlist keeps unit names as instance prefixes (u_core.g_lane[0].u_lane.*)
 yosys rename -enumerate
 flatten
 opt_clean -purge

@@ -17,8 +17,14 @@ switch $::env(FAULT) {
     }
     ungated {
         # loads of the unit gates moved onto their ungated clock
-        foreach unit {writer estimator lane0 lane1 lane2 lane3} {
-            set gate [instance u_core.u_cg_$unit.u_gate]
+        set gates {u_core.u_cg_writer.u_gate u_core.u_cg_estimator.u_gate}
+        foreach inst [$block getInsts] {
+            if {[string match u_core.g_lane*.u_cg.u_gate [$inst getName]]} {
+                lappend gates [$inst getName]
+            }
+        }
+        foreach name $gates {
+            set gate [instance $name]
             set clock [[$gate findITerm CLK] getNet]
             foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} continue
