@@ -133,37 +133,112 @@ The generator stopped, as it should, with SOFT_SCALE set to 0x40. The bench
 failed, as it should, in ``test=extreme`` alone, on an RTL copy with the lane
 accumulator cut to 25 bits at LANES = 2 and on one cut to 24 bits at LANES = 4.
 
-All eleven runs pass, from zeros, from all ones and from random starts, in
-about 6 s of simulation. Gate-level simulation of the synthesized netlist
-(``signoff run --only gatesim`` with ``build/1_synth.v``) passed every run from
-all ones and three random starts.
+All twelve runs pass from zeros and from all ones in the coverage and mutants
+run at two lanes (commit 0dc239a), in 5.7 s of simulation together, of which
+``test=drops`` takes 1.9 s. Random starts of the RTL were not part of that
+run. Gate-level simulation of the synthesized netlist (``signoff run --only
+gatesim`` with ``build/1_synth.v``) passed every run from all ones and three
+random starts.
 
 Coverage and mutants
 --------------------
 
-``make test`` runs coverage and mutants besides the bench. Coverage passes the
-90% bars for lines and branches. The mutant draw passes its bars, and four
-mutants survive. None of them can be caught at the ports within the specified
-timing:
+``make test`` runs coverage and mutants besides the bench. Both checks also
+count the clock gating bench below, which ``signoff/clary_bdm.toml`` names as
+an extra bench, while a release counts the main bench alone. The coverage and
+mutants run at two lanes (``signoff run signoff/clary_bdm.toml --only
+design,bench,coverage,mutants``, commit 0dc239a) gave these figures:
+
+========================  =======================  =================  ==========
+Figure                    Both benches             Main bench alone   Bar
+========================  =======================  =================  ==========
+Lines                     99.2% (1,692 of 1,705)   99.2%              90%
+Branches                  98.7% (1,114 of 1,129)   98.7%              90%
+Mutants, all modules      28 of 30 (93.3%)         27 of 30 (90.0%)   26 of 30
+Mutants, control logic    18 of 20 (90.0%)         17 of 20 (85.0%)   14 of 20
+========================  =======================  =================  ==========
+
+One mutant of the draw over all modules and two of the control draw were proved
+equivalent and replaced. Six mutants survive the main bench. None of them can
+be caught at the ports within the specified timing, and the clock gating bench
+catches the two that hold lane 1's clock running:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 52 20
 
-   * - Survivor
+   * - Mutant
      - Why no port shows it
+     - Both benches
    * - ``bdm_spi.sv``: held write data loaded at every SCK edge
      - The held data is read 2 to 3 CLK periods after the 24th SCK edge, and
        the next SCK edge comes at least 40 ns later at 25 MHz.
+     - Survives
    * - ``bdm_writer.sv``: ``buf_ready`` never reset
      - It is a one-cycle pulse whose next value is 0 during reset, and reset
        lasts at least 3 CLK periods with the clock running.
+     - Survives
    * - ``bdm_packer.sv``: ``out_valid`` not cleared by the BIST hold-off
      - ``out_valid`` falls one cycle later with a correct word. The interface
        gives no cycle count from any port event for this cut.
+     - Survives
    * - ``bdm_estimator.sv``: ``out_count`` never reset
      - It is compared only in the output state, whose only entry also clears
        it.
+     - Survives
+   * - ``bdm_clock_gate.sv``: test enable of g_lane[1].u_cg stuck at 1
+     - Lane 1's clock runs while the lane is idle. Only the power changes.
+     - Caught by the gating bench
+   * - ``bdm_lane.sv``: ``busy`` of lane 1 stuck at 1 in ``lane_busy``
+     - Lane 1's gate stays open whenever the lane is idle, with the same
+       effect.
+     - Caught by the gating bench
+
+At a release the two lane mutants count as survivors again, and the main
+bench alone still meets both bars.
+
+Clock gating bench
+~~~~~~~~~~~~~~~~~~
+
+``tests/gating/clary_bdm_gating_tb.sv`` instantiates ``clary_bdm`` as the main
+bench does and watches the gated clocks from inside. A probe is bound into
+every ``sg13g2_slgcp_1`` instance and counts the rising edges of its GCLK, and
+the six unit gates (u_cg_writer, g_lane[0].u_cg, g_lane[1].u_cg,
+u_cg_estimator, u_cg_packer and u_cg_mbist) must each be found exactly once by
+instance path. The probe is bound because the mutants check simulates a
+flattened netlist that keeps only the cell instances, which are named after
+the RTL hierarchy. A version that read ``dut.u_core.g_lane[1].lane_clk``
+directly did not build there (``Can't find definition of 'u_core' in dotted
+scope/variable: 'dut.u_core'``).
+
+After power-on the bench writes PILOT_SEED, PILOT_LEVEL, SOFT_SCALE,
+IRQ_ENABLE and CONTROL and reads back ID and PILOT_LEVEL. It then sends one
+burst of 4,096 random samples, which needs no model vectors, waits for all
+2,048 words and reads BURST_COUNT and STATUS. Each idle window is 2,000 cycles
+long and starts 64 cycles after the last SPI frame, with ``in_valid`` low and
+``in_i`` and ``in_q`` changing every cycle. All 23 gated clocks are held to no
+edge there: the six unit gates, the register file's u_cg_regs, and u_cg_macro
+and u_cg_read in each SRAM wrapper. The bound for the passes is three passes
+of 4,096 / LANES = 2,048 reads. The counts below are from the bench's run
+(``+seed=1``) in the coverage and mutants run at two lanes:
+
+=============================  ==================  ================  ============
+Window                         Gated clocks        Required edges    Edges
+=============================  ==================  ================  ============
+Idle after configuration       all 23              none              0
+The burst's 4,096 samples      writer              at least 4,096    4,096
+Last sample to the last word   estimator           at least 6,144    6,300
+Last sample to the last word   lane 0, lane 1      at least 6,144    6,165 each
+Last sample to the last word   packer              at least 2,048    2,049
+Idle after the burst           all 23              none              0
+=============================  ==================  ================  ============
+
+The run takes less than 0.1 s and passes from zeros and from all ones. On RTL
+copies it failed, as it should, in both idle windows with each of the two lane
+mutants, and also with the writer gate's test enable tied high, with lane 0's
+gate enable tied low, with the estimator's gate enable masked by
+``pass_start``, and with u_cg_packer renamed. It does not look at the MBIST
+clock during a March, at any gate in scan shift, or at the netlists.
 
 Own checks
 ----------

@@ -101,3 +101,10 @@ built = "build/views/clary_bdm_*.lib"
 [[rebuilt]]
 committed = "views/clary_bdm_*.sdc"
 built = "build/views/clary_bdm_*.sdc"
+
+# white-box bench of the unit clock gates, since a gate held open in idle shows at no port
+[[extra_bench]]
+top = "clary_bdm_gating_tb"
+files = ["tests/gating/clary_bdm_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
