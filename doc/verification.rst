@@ -388,6 +388,155 @@ density deck takes them, and writes no GDS when one is out of limits. It failed,
 as it should, on a layout with a large Metal5 plate added, on a layout without
 the ``clary_bdm`` cell and without the kit's KLayout setup.
 
+Tester vectors
+--------------
+
+``tests/tester/run.sh`` (``make tester``) writes the tester files of
+doc/test.rst from the routed database and the synthesized netlist, and
+``tests/tester/play.sh`` plays each of them on the routed netlist in Icarus
+Verilog with the kit's models. The player drives the pins at the drive times of
+the files and compares TDO and ``out_soft`` at their strobes, and it fails on
+any mismatch. The four files pass on the routed chip of run signoff_03 without
+delays: ``tap_idcode.vec`` (156 compares), ``tap_mbist.vec`` (1,337 compares,
+a fault-free March with done and no fail bit), ``scan_flush.vec`` (3,731
+compares) and ``scan_capture.vec`` (3,578 compares). The whole script took
+53 s. The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
+expected TDO bit inverted and on a copy of ``scan_capture.vec`` with one
+expected bit inverted, where it named the flop behind the bit
+(``u_core.u_regs.rd_data[10]_reg``).
+
+``scan_capture.vec`` is a shift, capture and shift test. It loads one random
+value into every scan flop (seed 1), gives one CLK edge with ``in_valid`` low
+and the same random values on the scan inputs, and shifts every flop out. Its
+expected bits come from the same capture on the synthesized netlist, which has
+no chains: each flop there is clocked once with its loaded value forced on its
+data input, found by the instance name, and read after the capture edge. All
+3,559 scan flops of the routed netlist are matched by name, and the 141 flops
+found only in the synthesized netlist are the SCK and TCK flops, which are not
+scanned. The 32 output registers of u_sram_1_0 and u_sram_2_0 capture the
+unknown read data of the SRAM model in the synthesized netlist and are not
+compared. In this pattern 404 flops change their value.
+
+Timing-annotated simulation
+---------------------------
+
+``tests/sdf/run.sh`` (``make sdf-sim``) writes an SDF file of the routed
+database at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
+OpenSTA's ``write_sdf``, from the kit's Liberty of each corner and the SPEF of
+that corner from the views stage. The slow runs take the late value of each
+delay and the fast runs the early one. Each corner runs the scan shift bench
+of ``tests/scan``, the MBIST bench of ``tests/mbist`` (one fault-free March and
+one March with a fault in each SRAM) and the four tester files. The script took
+12 minutes, with at most three simulations at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Slow SDF
+     - Fast SDF
+     - Simulation time
+   * - scan shift bench
+     - pass, 289 s
+     - pass, 272 s
+     - 38 us
+   * - MBIST bench, nine Marches
+     - fail, 73 errors, 233 s
+     - pass, 227 s
+     - 981 us
+   * - ``tap_idcode.vec``
+     - pass, 29 s
+     - pass, 32 s
+     - 16 us
+   * - ``tap_mbist.vec``
+     - pass, 57 s
+     - pass, 56 s
+     - 134 us
+   * - ``scan_flush.vec``
+     - pass, 144 s
+     - pass, 135 s
+     - 21 us
+   * - ``scan_capture.vec``
+     - pass, 106 s
+     - pass, 95 s
+     - 21 us
+
+The MBIST bench failed at first at the slow corner because of its own
+sampling, not because of the chip. It read each macro's ``A_DOUT`` at the first
+falling CLK edge after the read, which holds only without delays. At the slow
+corner the read data arrives 7.2 ns after the macro clock, which itself comes
+1.7 ns after the CLK pin, so the bench saw the previous word wherever the data
+changed between two reads, four to seven times per macro and March. The MBIST
+register read through the TAP was right in all nine Marches. Three further
+errors came from X on the macro pins at 6 ns, before reset, which the bench
+counted as an operation. The bench now takes the read data 9.5 ns after the
+read's macro clock edge, just ahead of the next one, and judges the pins only
+after ``rst_n`` has released.
+
+The tester run failed, as it should, with the slow SDF altered to give one
+flop of chain 0 a clock-to-output delay of 41 ns (115 misses in
+``scan_flush.vec``). Probes in the annotated netlist show the delays at work:
+``out_soft[0]`` changes 7.2 to 7.4 ns after the rising ``in_clk`` edge at the
+slow corner and 2.8 to 3.1 ns at the fast corner.
+
+Icarus Verilog 13 cannot annotate everything that the SDF holds, and the
+script works around three of its limits:
+
+* It splits every SDF instance path at its dots, escaped or not, so the flat
+  names of the routed netlist (``u_core.u_lane0.x[3]_reg``) are not found
+  (``SDF ERROR: ...: Submodule u_core in port path not found!``). The script
+  rewrites the names to plain identifiers in the netlist and the SDF alike.
+* It finds each instance by a linear search of its parent, and its
+  ``-ginterconnect`` handling of the 135,204 INTERCONNECT entries would have
+  taken about 45 minutes at the rate measured in a trial. The script puts the standard cells into groups of up to
+  400 and turns each wire delay into a delayed assignment in front of its load
+  pin (134,251 of them at the slow corner). The annotation then takes about
+  30 s.
+* It reads no bit index in an IOPATH (``SDF ERROR: ...: Invalid/malformed
+  IOPATH`` for ``A_DOUT[0]``, after which the rest of the file is lost), and the
+  SRAM model has one path per clock to the whole bus (``sorry: multi-bit module
+  path delays are currently not fully supported. : using the LSB delay for all
+  bits.``). The script gives each macro one path with the latest (slow) or
+  earliest (fast) of its 16 bit delays, which lie at most 0.09 ns apart.
+
+These parts are not annotated:
+
+* Timing checks. Icarus warns ``Timing checks are not supported. Delayed
+  reference and data signals become copies of the original reference and data
+  signals.`` at every timing check of the models, and it ignores SDF TIMINGCHECK entries (``SDF
+  WARNING: ...: TIMINGCHECK not supported.`` in a trial), so the script leaves
+  them out. No setup, hold, recovery or pulse-width violation can be reported.
+  A run fails only where a delay changes the value that a flop or the tester
+  takes.
+* The flops' ``ifnone`` clock paths (``sorry: ifnone with an edge-sensitive path
+  is not supported.``). Their conditional paths on SCE carry the SDF's
+  clock-to-output delays.
+* The enable path of the TDO pad. The kit's model has no path from ``c2p_en``
+  (``SDF ERROR: ...: Unable to match ModPath c2p_en -> pad in
+  ...u_pad_tdo``), so TDO turns on and off without the pad's 3.6 to 4.1 ns.
+* The SRAM's BIST clock. Its Liberty view has no arc from ``A_BIST_CLK`` to
+  ``A_DOUT``, and the model would use its own 1.0 ns there. Both macro clocks
+  come from one gated net, so the script gives the BIST clock the delays of
+  ``A_CLK``.
+* The wires from the chip ports to the pads (27 entries, 0.20 to 0.28 ns), since
+  the bench drives the pads, and 884 wires to antenna diodes and bond pads,
+  which the timing netlist leaves out. OpenSTA reports 450 drivers without
+  parasitics, which are the clock tree's dummy loads and the pad nets.
+
+The kit's models have a resolution of 10 ps, and the script copies them with
+1 ps so that the wire delays keep their values.
+
+Zero-delay runs
+---------------
+
+Apart from the runs of ``make sdf-sim``, every netlist simulation of the
+project has no delays: the four-state check, ``make scan``, ``make mbist``,
+``make tester`` and the power runs. The scan and MBIST benches and the tester
+files were also run with delays as above. The netlist simulations of the power
+runs have none.
+
+
 Not covered
 -----------
 

@@ -254,23 +254,23 @@ module clary_bdm_mbist_tb;
     ops[k]++;
   endtask
 
+  // read data is taken just ahead of the next macro clock edge, which in an annotated netlist is 7 ns after the
+  // read at the slow corner, and the pins are judged only once rst_n has released
   for (genvar k = 0; k < MACROS; k++) begin : g_probe
     always @(posedge macro_clk[k])
-      if (macro_bist_men[k] !== 1'b0)
+      if (rst_n === 1'b1 && macro_bist_men[k] !== 1'b0) begin
         record_op(k);
-  end
-
-  // read data is on A_DOUT by the falling edge after the read
-  always @(negedge in_clk)
-    for (int k = 0; k < MACROS; k++)
-      if (read_pending[k]) begin
-        read_pending[k] = 1'b0;
-        if (macro_dout[16*k +: 16] !== read_expect[k]) begin
-          mismatches[k]++;
-          if (first_mismatch[k] < 0)
-            first_mismatch[k] = read_op[k];
+        if (read_pending[k]) begin
+          #(2 * CLK_HALF_NS - 0.5);
+          read_pending[k] = 1'b0;
+          if (macro_dout[16*k +: 16] !== read_expect[k]) begin
+            mismatches[k]++;
+            if (first_mismatch[k] < 0)
+              first_mismatch[k] = read_op[k];
+          end
         end
       end
+  end
 
   // memory arrays of the kit model
   function automatic logic peek(input int k, input int address, input int bit_index);

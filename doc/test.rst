@@ -1,0 +1,258 @@
+Clary-BDM test program
+======================
+
+Clary-BDM is tested at its pins in three parts. The TAP is checked first with
+IDCODE and BYPASS. Memory BIST then runs March C- on the eight SRAMs through
+the TAP and reports a done bit and one fail bit per macro. Last, the CLK-domain
+flops are tested through 16 scan chains with the SCAN instruction loaded. The
+test access is specified in the Clary-BDM specification (sections Scan, Test
+access port and Memory BIST) and in the Clary-BDM interface (sections Test
+access port and Scan access).
+
+Every file that the tester needs is written by ``tests/tester/run.sh``
+(``make tester``) from the routed database and the synthesized netlist, into
+``build/tester/``. The chain order and lengths are traced in the netlist of the
+database, so the files follow every rebuild of the chip. The files are build
+products, to be committed once they are written from the final chip. The
+figures below come from the finished four-lane chip of run signoff_03.
+
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``scan_chains.txt``
+     - every chain with its scan-in and scan-out port, its length and its
+       flops by instance name from the scan input (position 1) to the scan
+       output, each with its cell and the inversion from the scan-in pad
+   * - ``tap_idcode.vec``
+     - power-up, IDCODE read after Test-Logic-Reset, the IDCODE instruction
+       with its IR capture, a 64-bit DR scan that shows the 32-bit register
+       length, and BYPASS
+   * - ``tap_mbist.vec``
+     - power-up, the MBIST instruction, run = 1, a poll during the March, the
+       result after 1,200 TCK cycles and run = 0
+   * - ``tap_scan.vec``
+     - power-up and the SCAN instruction, applied before either scan file
+   * - ``scan_flush.vec``
+     - a chain test, 0011 shifted through every chain with its own phase
+   * - ``scan_capture.vec``
+     - one random load, one capture cycle with the scan enable low and the
+       unload, with the expected unload taken from the same capture on the
+       synthesized netlist
+   * - ``capture_match.txt``, ``capture_masked.txt``, ``capture_load.txt``
+     - the flops of the routed and synthesized netlists matched by name, the
+       flops left uncompared in the capture, and the random load (seed 1)
+
+Every file begins with the command that wrote it.
+
+
+Pins in test
+------------
+
+``test_mode`` is held high for the whole test program. ``rst_n`` and
+``trst_n`` are driven low together at the start of every TAP file for at least
+four TCK cycles with ``in_clk`` running. The SPI pins are held idle
+(``spi_cs_n`` high, ``spi_sck`` and ``spi_mosi`` low).
+
+============================  ===============================  ==========================
+Pin                           Scan (SCAN selected)             TAP files
+============================  ===============================  ==========================
+``in_clk``                    scan clock, 25 MHz               running, 100 MHz for MBIST
+``in_i[k]``                   scan input of chain k            0
+``in_q[k]``                   scan input of chain 8 + k        0
+``in_valid``                  scan enable, 1 shift, 0 capture  0
+``out_soft[k]``               scan output of chain k           not compared
+``rst_n``                     1                                column of the file
+``trst_n``, ``test_mode``     1                                columns of the file
+``tck``, ``tms``, ``tdi``     stopped, TAP in Run-Test/Idle    columns of the file
+``tdo``                       not driven                       compared
+============================  ===============================  ==========================
+
+
+Timing
+------
+
+Each line of a TAP file is one TCK cycle, and each line of a scan file is one
+``in_clk`` cycle. The drive and strobe times lie inside the port budgets of the
+Clary-BDM specification (section Port timing). TMS and TDI change 25 ns after
+the rising TCK edge, inside its 40 ns window. The scan inputs and the scan
+enable change 3 ns after the rising ``in_clk`` edge at the pin, between the
+1.0 ns minimum and the 4.5 ns maximum input delay, and ``out_soft`` is strobed
+5 ns before the next rising edge.
+
+=====================  ==========  ====================================  ==============
+File                   Period      Drive and clock                       Strobe
+=====================  ==========  ====================================  ==============
+``tap_*.vec``          100 ns      inputs at 0 ns, TCK 1 at 0 ns, falls  TDO at 70 ns
+                                   at 25 ns, rises at 75 ns
+``scan_*.vec``         40 ns       ``in_clk`` rises at 0 ns and falls    ``out_soft``
+                                   at 20 ns, inputs at 3 ns              at 35 ns
+=====================  ==========  ====================================  ==============
+
+A scan line's inputs are taken by the rising ``in_clk`` edge that starts the
+next line. The TAP state column gives the controller state during the cycle,
+which the rising TCK edge of that line leaves.
+
+
+Vector format
+-------------
+
+The files are plain text. Lines that begin with ``#`` are comments, the last
+of them naming the columns. Expected values are 0 or 1, X for no compare and Z
+for a TDO that must not be driven (outside Shift-IR and Shift-DR). Buses are
+written chain 0 first::
+
+    # cycle rst_n trst_n test_mode tms tdi tdo state comment
+         15 1 1 1 0 0 1 Shift-DR         IDCODE after reset, 0x1B0D1001 LSB first
+
+    # cycle in_valid scan_in out_soft comment
+        223 0 1001111011001100 0011101000011101 capture, scan enable low
+
+
+TAP and IDCODE
+--------------
+
+The instruction register has 4 bits and captures 0001. The IDCODE register
+reads 0x1B0D1001 and is shifted out least significant bit first, so TDO shows
+1000 0000 0000 1000 1011 0000 1101 1000 in its first 32 Shift-DR cycles.
+
+===========  ===========  =====
+IR code      Instruction  Bits
+===========  ===========  =====
+0001         IDCODE       32
+0010         SCAN         1
+0011         MBIST        10
+1111         BYPASS       1
+===========  ===========  =====
+
+
+Memory BIST
+-----------
+
+``tap_mbist.vec`` loads MBIST and shifts run = 1 into bit 0 of the MBIST
+register. The March starts once the run bit has crossed into the CLK domain
+and the functional logic is held off, and takes 10,240 CLK cycles. The file
+waits 1,200 TCK cycles (12,000 CLK cycles at 100 MHz) before it reads the
+result, so ``in_clk`` must run at 100 MHz for the whole file.
+
+=========  ======================  ===============  ===============  ======
+Bit        Field                   Poll in March    Result           After
+=========  ======================  ===============  ===============  ======
+0          run                     1                1                0
+1          done                    0                1                1
+9:2        fail[7:0]               0                0                0
+=========  ======================  ===============  ===============  ======
+
+A fail bit set in the result marks the macro of bank b and buffer f as bit
+2b + f (fail[0] is u_sram_0_0, fail[7] is u_sram_3_1). Done reads 0 during the
+March, so a poll that shows done early also fails the file.
+
+
+Scan
+----
+
+With SCAN loaded and ``test_mode`` high, ``in_valid`` is the scan enable of
+every scan flop and the test enable of every clock gate, and the CLK-domain
+reset comes straight from the ``rst_n`` pad, which stays high. A scan test is
+applied in this order:
+
+1. ``tap_scan.vec``, after which TCK may stop with the TAP in Run-Test/Idle.
+2. ``scan_flush.vec``. Each chain must show its own 0011 phase after as many
+   cycles as it has flops.
+3. ``scan_capture.vec``. The load takes as many cycles as the longest chain,
+   with the shorter chains padded at their start. One line with ``in_valid``
+   low is the capture, and the unload follows with zeros shifted in.
+
+The chains run from west to east. On the chip of run signoff_03 they hold
+3,559 flops, and none of them inverts.
+
+=================  =============  ===============  ======
+Chains             Scan input     Scan output      Length
+=================  =============  ===============  ======
+0, 2, 4, 6         ``in_i[k]``    ``out_soft[k]``  222
+1, 3, 5, 7         ``in_i[k]``    ``out_soft[k]``  223
+8, 9, 11, 13, 15   ``in_q[k-8]``  ``out_soft[k]``  222
+10, 12, 14         ``in_q[k-8]``  ``out_soft[k]``  223
+=================  =============  ===============  ======
+
+The 141 flops of the SCK and TCK domains are not scanned (``capture_match.txt``
+lists them as present only in the synthesized netlist). The SRAMs are covered by
+memory BIST only.
+
+The expected unload of ``scan_capture.vec`` comes from the synthesized netlist,
+which has no chains. There every flop is loaded with the same value by name,
+the same inputs are applied with ``in_valid`` low, one CLK edge is given and
+the flops are read. Every one of the 3,559 scan flops of the routed netlist has
+a flop of the same name in the synthesized netlist. The capture of the
+synthesized netlist is unknown for the 32 output registers of u_sram_1_0 and
+u_sram_2_0, which are clocked in the capture while their macros have never been
+read there, and these bits are X in the file. In the routed netlist the macros
+are clocked during shift, since their clock gates follow the scan enable, so
+their read data differs between the two netlists.
+
+
+Simulation record
+-----------------
+
+Each file was played on the netlist of the routed database of run signoff_03
+with the kit's cell and SRAM models in Icarus Verilog 13, by
+``tests/tester/play.sh``, which drives the pins at the times above and compares
+TDO and ``out_soft`` at the strobes. ``make tester`` writes the files and plays
+all four. ``make sdf-sim`` (``tests/sdf/run.sh``) plays them again with SDF
+delays of the slow and fast corners, together with the scan shift bench and the
+MBIST bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - File
+     - Zero delay
+     - Slow SDF
+     - Fast SDF
+   * - ``tap_idcode.vec``
+     - pass, 156 compares, 4 s
+     - pass, 29 s
+     - pass, 32 s
+   * - ``tap_mbist.vec``
+     - pass, 1,337 compares, 13 s
+     - pass, 57 s
+     - pass, 56 s
+   * - ``scan_flush.vec``
+     - pass, 3,731 compares, 31 s
+     - pass, 144 s
+     - pass, 135 s
+   * - ``scan_capture.vec``
+     - pass, 3,578 compares, 21 s
+     - pass, 106 s
+     - pass, 95 s
+
+``tests/tester/run.sh`` took 53 s and ``tests/sdf/run.sh`` 12 minutes, with at
+most three simulations at a time.
+The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
+expected TDO bit inverted (``MISS tap line 20 expected 1 got 0``), on a copy of
+``scan_capture.vec`` with one expected bit inverted (``miss chain 5 cycle 300:
+expected 0, got 1, u_core.u_regs.rd_data[10]_reg``), and with the slow SDF
+altered to give one flop of chain 0 a clock-to-output delay of 41 ns (115
+misses in ``scan_flush.vec``).
+
+
+Limits
+------
+
+* The scan content is the flush and one random capture pattern. No automatic
+  test pattern generation was run and no fault coverage is known. In the
+  capture pattern 404 of the 3,559 flops change their value, and the others
+  keep their loaded value.
+* The expected capture depends on the synthesized netlist being correct. The
+  comparison shows that routing, scan insertion and repair kept the function of
+  one cycle, not that the function is right.
+* Icarus Verilog does not evaluate timing checks, so the timing-annotated runs
+  find no setup, hold, recovery or pulse-width violation. They fail only where
+  the delays change the value that a flop takes.
