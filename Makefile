@@ -60,7 +60,7 @@ $(BUILD)/2_3_pdn.odb: $(STAMPS)/2_3_pdn.sha
 	$(call run_stage,2_3_pdn,openroad -no_init -exit flow/pdn.tcl)
 
 $(STAMPS)/3_1_global.sha: $(BUILD)/2_3_pdn.odb FORCE
-	$(call hash_inputs,flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES) $<,)
+	$(call hash_inputs,flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/unit_image.py $(SDC_FILES) $<,)
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global.sha
 	$(call run_stage,3_1_global,openroad -no_init -exit flow/global_place.tcl)
@@ -203,6 +203,11 @@ macro-pins: views
 # the pinout table of doc/pinout.rst, from the finished chip
 pinout: $(BUILD)/final/clary_bdm.gds
 	CHECK_DB=$(BUILD)/final/clary_bdm.odb PINOUT_FILE=doc/pinout.rst openroad -no_init -exit flow/write_pinout.tcl
+
+# timing at the pads for doc/port_timing.rst, a session for the slow and the fast corner with the spef of make views
+.PHONY: port-timing
+port-timing: $(BUILD)/final/clary_bdm.gds views
+	CHECK_DB=$(BUILD)/final/clary_bdm.odb PORT_TIMING_FILE=doc/port_timing.rst openroad -no_init -exit flow/port_timing.tcl
 
 ci: test test-lanes4 xcheck mbist place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early

@@ -279,7 +279,12 @@ foreach net [$block getNets] {
 result "signal layers" [expr {[llength $layer_problems] == 0}] \
     [expr {[llength $layer_problems] ? [join [lrange $layer_problems 0 3] "; "] : "$min_signal_layer to $max_signal_layer, Metal1 for pins"}]
 
-# unit regions are recorded, not enforced, so their share of cells inside is only reported
+# unit regions. Global placement fences every unit but the packer, and each fenced unit must keep at least 95%
+# of its cells inside its region through repair and legalization. The packer band is only reported.
+set region_share 95.0
+set free_regions {packer}
+set region_problems {}
+set shares {}
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     set inside 0
@@ -290,8 +295,20 @@ foreach region [$block getRegions] {
             incr inside
         }
     }
-    lappend lines [format "note region %-8s %5d of %5d cells inside" [$region getName] $inside [llength $members]]
+    set share [expr {[llength $members] ? 100.0 * $inside / [llength $members] : 0.0}]
+    lappend lines [format "note region %-8s %5d of %5d cells inside (%.1f%%)" [$region getName] $inside [llength $members] $share]
+    if {[$region getName] in $free_regions} continue
+    lappend shares $share
+    if {$share < $region_share} {
+        lappend region_problems [format "%s %.1f%% inside" [$region getName] $share]
+    }
 }
+if {[llength $shares] == 0} {
+    lappend region_problems "no fenced unit regions in the database"
+}
+result "unit regions" [expr {[llength $region_problems] == 0}] [expr {[llength $region_problems] ? [join $region_problems "; "] : \
+    [format "%d fenced units, %.1f%% to %.1f%% inside (at least %.0f%%)" [llength $shares] [tcl::mathfunc::min {*}$shares] \
+    [tcl::mathfunc::max {*}$shares] $region_share]}]
 
 set handle [open $reports/check_floorplan.txt w]
 puts $handle "database $database"

@@ -11,9 +11,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
-# the macro inputs' limit is 0.595 ns, and sign-off's extraction has read up to 9% above the flow's,
-# so every macro input over 0.45 ns at the slow corner gets a buffer beside its pin
-set slew_target 0.45
+# the macro inputs' limit is 0.595 ns, and the diodes that this stage adds then load every input and reroute its
+# net, after which sign-off read up to 0.597 ns on a pin that measured under 0.45 ns here, so every macro input
+# over 0.35 ns at the slow corner gets a buffer beside its pin
+set slew_target 0.35
 set handle [open $reports/eco_pins.txt w]
 puts $handle [format "%-48s %8s" "macro input over $slew_target ns" "slew ns"]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"] {

@@ -1,35 +1,50 @@
-# unit areas by instance prefix
-set unit_prefixes {
-    writer {u_writer}
-    lane0 {u_lane0}
-    lane1 {u_lane1}
-    lane2 {u_lane2}
-    lane3 {u_lane3}
-    strip {u_estimator u_mbist}
-    packer {u_packer}
-    spi {u_spi u_regs}
-    tap {u_tap}
+# unit of every core cell, by instance name
+set unit_patterns {
+    writer {^u_core\.u_(cg_)?writer\.}
+    strip {^u_core\.u_(cg_)?(estimator|mbist)\.}
+    packer {^u_core\.u_(cg_)?packer\.}
+    spi {^u_core\.u_(spi|regs)\.}
+    tap {^u_core\.u_tap\.}
 }
+# lane cells and lane clock gates sit in a generate block that carries the lane index, with the brackets
+# escaped in the database
+set lane_pattern {^u_core\.[a-z_]*lane\\?\[([0-9]+)\\?\]\.}
+
 set unit_area [dict create]
 set unit_insts [dict create]
-dict for {unit prefixes} $unit_prefixes {
+foreach unit {writer lane0 lane1 strip packer spi tap} {
     dict set unit_area $unit 0.0
     dict set unit_insts $unit {}
 }
 foreach inst [$block getInsts] {
-    if {![regexp {^u_core\.(u_[a-z]+[0-9]?)\.} [$inst getName] -> prefix]} continue
     set master [$inst getMaster]
     if {![$master isCore]} continue
-    dict for {unit prefixes} $unit_prefixes {
-        if {$prefix in $prefixes} {
-            set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-            if {[string match sg13g2_*df* [$master getName]]} {
-                set area [expr {$area + 14.5}]
+    set name [$inst getName]
+    set unit ""
+    if {[regexp $lane_pattern $name -> lane]} {
+        set unit lane$lane
+    } else {
+        foreach {candidate pattern} $unit_patterns {
+            if {[regexp $pattern $name]} {
+                set unit $candidate
+                break
             }
-            dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area * $growth}]
-            dict lappend unit_insts $unit $inst
-            break
         }
+    }
+    if {$unit eq ""} continue
+    if {![dict exists $unit_area $unit]} {
+        error "the regions are laid out for two lanes, found $name"
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match sg13g2_*df* [$master getName]]} {
+        set area [expr {$area + 14.5}]
+    }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area * $growth}]
+    dict lappend unit_insts $unit $inst
+}
+dict for {unit insts} $unit_insts {
+    if {[llength $insts] == 0} {
+        error "no cells found for unit $unit"
     }
 }
 
@@ -62,31 +77,17 @@ set packer_top [expr {min($core_top, $middle + 8 * $side_pitch)}]
 set packer_width [expr {max(20.0, [region_size packer] / ($packer_top - $packer_bottom))}]
 dict set regions packer [list [expr {$core_right - $packer_width}] $packer_bottom $core_right $packer_top]
 
-# lanes under the pin edge of their own bank's macros, beyond the wrapper registers, and the estimator and
-# mbist on the centre line, all between the writer and packer bands
+# lane 0 under the north row (banks 0 and 2), lane 1 over the south row (banks 1 and 3), both beyond the
+# wrapper registers, and the estimator and mbist on the centre line, all between the writer and packer bands
 set strip_left [expr {$core_x + $writer_width + $region_gap}]
 set strip_right [expr {$core_right - $packer_width - $region_gap}]
-set lane_split [expr {$sram_row_x + 2 * $sram_step - $macro_gap / 2}]
-foreach unit {lane0 lane1 lane2 lane3} bank {0 1 2 3} {
-    if {$bank % 2} {
-        set left [expr {$lane_split + $region_gap / 2}]
-        set right $strip_right
-    } else {
-        set left $strip_left
-        set right [expr {$lane_split - $region_gap / 2}]
-    }
-    set height [expr {[region_size $unit] / ($right - $left)}]
-    if {$bank < 2} {
-        set top [expr {$core_top - $sram_height - $macro_halo - $wrapper_space}]
-        set bottom [expr {$top - $height}]
-    } else {
-        set bottom [expr {$core_y + $sram_height + $macro_halo + $wrapper_space}]
-        set top [expr {$bottom + $height}]
-    }
-    dict set regions $unit [list $left $bottom $right $top]
-}
+set strip_width [expr {$strip_right - $strip_left}]
+set lane_top [expr {$core_top - $sram_height - $macro_halo - $wrapper_space}]
+set lane_bottom [expr {$core_y + $sram_height + $macro_halo + $wrapper_space}]
+dict set regions lane0 [list $strip_left [expr {$lane_top - [region_size lane0] / $strip_width}] $strip_right $lane_top]
+dict set regions lane1 [list $strip_left $lane_bottom $strip_right [expr {$lane_bottom + [region_size lane1] / $strip_width}]]
 
-set strip_height [expr {[region_size strip] / ($strip_right - $strip_left)}]
+set strip_height [expr {[region_size strip] / $strip_width}]
 set centre_y [expr {$core_y + $core_height / 2}]
 dict set regions strip [list $strip_left [expr {$centre_y - $strip_height / 2}] $strip_right [expr {$centre_y + $strip_height / 2}]]
 
@@ -108,8 +109,7 @@ for {set first 0} {$first < [llength $boxes]} {incr first} {
     }
 }
 
-# inclusive regions record the unit areas, because the global placer of this version diverges with fences
-# (GPL-0304) and leaves inclusive regions to the netlist's own pull
+# the regions hold their members as a record, global placement turns them into fences of its own
 set handle [open $reports/floorplan_regions.txt w]
 dict for {unit box} $regions {
     lassign $box x0 y0 x1 y1
