@@ -11,17 +11,30 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
-# the macro inputs' limit is 0.595 ns, and the diodes that this stage adds then load every input and reroute its
-# net, after which sign-off read up to 0.597 ns on a pin that measured under 0.45 ns here, so every macro input
-# over 0.35 ns at the slow corner gets a buffer beside its pin
-set slew_target 0.35
+# the macro inputs' limit is 0.595 ns, and sign-off's extraction has read up to 1.9 times the slew that this
+# extraction gives on the nets that fan out to several macros (0.66 ns on a pin measured under 0.35 ns here), so
+# every macro input on such a net gets a buffer beside its pin, and every other one over 0.25 ns
+set slew_target 0.25
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
 set handle [open $reports/eco_pins.txt w]
-puts $handle [format "%-48s %8s" "macro input over $slew_target ns" "slew ns"]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"] {
+puts $handle [format "%-48s %8s %7s" "macro input to buffer" "slew ns" macros]
+set shared 0
+foreach pin $macro_pins {
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set macros 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $load] ref_name] eq $sram_master} {
+            incr macros
+        }
+    }
     set slew [get_property $pin slew_max]
-    if {$slew > $slew_target} {
-        puts $handle [format "%-48s %8.3f" [get_full_name $pin] $slew]
+    if {$macros > 1 || $slew > $slew_target} {
+        puts $handle [format "%-48s %8.3f %7d" [get_full_name $pin] $slew $macros]
+        if {$macros > 1} {
+            incr shared
+        }
     }
 }
 close $handle
-puts [exec cat $reports/eco_pins.txt]
+puts "[expr {[llength [split [string trim [exec cat $reports/eco_pins.txt]] "\n"]] - 1}] macro inputs to buffer, $shared of them on nets shared by macros"
