@@ -66,7 +66,7 @@ $(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global.sha
 	$(call run_stage,3_1_global,openroad -no_init -exit flow/global_place.tcl)
 
 $(STAMPS)/3_2_place.sha: $(BUILD)/3_1_global.odb FORCE
-	$(call hash_inputs,flow/setup.tcl flow/place.tcl flow/layout_image.py $(SDC_FILES) $<,)
+	$(call hash_inputs,flow/setup.tcl flow/place.tcl flow/spares.tcl flow/layout_image.py $(SDC_FILES) $<,)
 
 $(BUILD)/3_2_place.odb: $(STAMPS)/3_2_place.sha
 	$(call run_stage,3_2_place,openroad -no_init -exit flow/place.tcl)

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 load_stage 3_1_global
+source flow/spares.tcl
 
 estimate_parasitics -placement
 check_constraints
