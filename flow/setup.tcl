@@ -91,7 +91,8 @@ proc check_constraints {} {
     set log [utl::teeStringEnd]
     set problems {}
     foreach line [split $log "\n"] {
-        if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $exempt} {
+        # a spare flop's clock is tied low until a metal-only ECO uses it
+        if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $exempt && ![string match spare_*_flop/CLK $item]} {
             lappend problems $item
         }
     }

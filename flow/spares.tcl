@@ -82,6 +82,9 @@ while {![llength $points]} {
         if {[lindex $shape 0] == [lindex $shape 1] && [llength $points]} break
     }
     incr size
+    if {$size > 100} {
+        error "no grid over the core leaves room for $cluster_count spare clusters"
+    }
 }
 
 # rows by their lower edge, to snap each cluster onto two of them
@@ -199,7 +202,7 @@ puts $handle [format "logic cells          %d" $logic_cells]
 puts $handle [format "target               %.1f%%, %d clusters of %d cells" [expr {100 * $spare_share}] $cluster_count $cluster_size]
 puts $handle [format "grid                 %d columns x %d rows over the core, pitch %.1f x %.1f um" \
     $grid_columns $grid_rows $pitch_x $pitch_y]
-puts $handle [format "clusters             %d, %d grid points fall on macros, their halos or channels" \
+puts $handle [format "clusters             %d, %d grid points fall on macros, their halos, channels or the core margin" \
     [llength $points] [expr {$grid_columns * $grid_rows - [llength $points]}]]
 puts $handle [format "%-20s %6s" master count]
 dict for {master count} $counts {

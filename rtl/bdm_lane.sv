@@ -44,6 +44,7 @@ module bdm_lane #(
   logic               reading;
   logic               output_pass;
   logic               read_en;
+  logic               read_buffer;
   logic [READ_BITS-1:0] read_index;
   logic               last_read;
   logic [15:0]        word;
@@ -140,15 +141,24 @@ module bdm_lane #(
 
   assign rd_addr = read_index[READ_BITS-1:BANK_BITS];
 
+  // a copy of the buffer select beside the read-data multiplexer, because the estimator's select crosses the
+  // die and takes 1.8 ns of the read cycle; the buffer stays selected from the take to the end of the output pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_buffer <= 1'b0;
+    end else if (pass_start) begin
+      read_buffer <= rd_buf;
+    end
+  end
+
   // read data, the select follows the wrapper's two cycles of read latency
   if (BANKS > 1) begin : g_banks
     logic [BANK_BITS-1:0] bank_late [2];
     logic [15:0]          bank_word [BANKS];
 
-    // the buffer stays selected from the take to the end of the output pass
     for (genvar j = 0; j < BANKS; j++) begin : g_bank
       assign rd_en[j] = read_en && read_index[BANK_BITS-1:0] == BANK_BITS'(j);
-      assign bank_word[j] = rd_buf ? rd_data[j][1] : rd_data[j][0];
+      assign bank_word[j] = read_buffer ? rd_data[j][1] : rd_data[j][0];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +174,7 @@ module bdm_lane #(
     assign word = bank_word[bank_late[1]];
   end else begin : g_single
     assign rd_en = read_en;
-    assign word = rd_buf ? rd_data[0][1] : rd_data[0][0];
+    assign word = read_buffer ? rd_data[0][1] : rd_data[0][0];
   end
 
   assign lane_busy = pass_start || busy;
