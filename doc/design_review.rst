@@ -40,9 +40,10 @@ Findings
        and loaded into the MISO shift register.
      - ``test=registers``, ``test=reset_min`` (two seeds)
    * - 3
-     - At the 4,608-cycle interval a burst is always in flight. The writer's
+     - At the burst interval (4,608 cycles as planned, 6,656 with two lanes) a
+       burst is always in flight. The writer's
        one pilot generator is busy with the next burst while the lanes need
-       four chips per cycle, and a register write can land between two passes
+       LANES chips per cycle, and a register write can land between two passes
        of one burst, so the output cannot be bit-exact.
      - serious
      - Each buffer keeps a burst context with the seed, level and scale copied
@@ -237,7 +238,8 @@ worked through the same way.
        which takes 6 cycles of the latency margin.
      - minor
      - Accepted. The turnarounds came out shorter than budgeted, and the
-       measured latency is 2,214 cycles against the bound of 2,250.
+       measured latency is 2,213 cycles against the bound of 2,250 with four
+       lanes, and 4,261 against 4,298 with two (``test-lanes4``, ``test=workload``).
      - ``test=workload`` (``latency_cycles``)
 
 
@@ -289,3 +291,60 @@ through by hand.
        ECO cells, 1.14) and 1% for spare cells.
      - floorplan record of the two-lane chip, the die area goal of the
        sign-off
+
+
+Review of the first full pass
+-----------------------------
+
+The four-lane chip of run signoff_03 was read against the requirements and its
+own records after the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 24
+     - The sign-off counted 8,796 excepted endpoints of 38,003 timed (23%),
+       and the clock-pair bounds between clk and sck or tck named whole
+       clocks, so a new path between the clocks would have been bounded
+       without a reason.
+     - minor
+     - The clock-pair bounds start at the crossing registers, and the
+       asynchronous-input bound ends at the registers' asynchronous pins. Of
+       the excepted endpoints 3,698 in shift are the CLK flops' reset pins,
+       which rst_n reaches directly while scan is selected. No CLK-to-CLK path
+       is under a false path or a max delay.
+     - runs/exceptions_01.rst, ``flow/exception_table.py`` in ``make signoff``
+   * - 25
+     - The SRAM clocks were built 0.77 ns ahead of the mean flop clock against
+       the planned 0.9 ns, so the planned hold cover of the address pins was
+       not shown.
+     - minor
+     - The planned figure is corrected to the lead built, and the setup and
+       hold slack at every macro pin group is reported in every mode at the
+       slow, typical and fast corners.
+     - ``make macro-pins`` in ``make signoff``, the specification's Memories
+       section
+   * - 26
+     - The metal fill is written after the parasitic extraction, so no
+       signed-off timing has seen its coupling to the signal wires.
+     - minor
+     - The effect of the fill is measured on the worst setup and hold paths
+       at the slow and fast corners with the fill shapes added to the
+       extraction, and stated with its method. The sign-off itself does not
+       extract the fill.
+     - runs/fill_01.rst, ``flow/fill_timing.tcl``
+   * - 27
+     - The fill left thin density margins: GatPoly 1.0 point above its
+       minimum, Activ 2.9 and one Metal3 window 2.8.
+     - minor
+     - Each layer's lowest and highest window are tabulated against its rule
+       by the fill script, and the thin layers are filled harder (paired
+       Activ and GatPoly bars, a second Metal3 pattern in thin windows).
+     - runs/fill_01.rst, the density table of the finish stage, the kit's
+       DRC deck in the sign-off

@@ -384,9 +384,25 @@ targets. It failed, as it should, on a copy with one macro turned to MX.
 
 ``flow/seal_fill.py`` (in the finish stage) checks the density of every fill
 layer over the die and in 800 um windows at a step of 400 um, as the kit's
-density deck takes them, and writes no GDS when one is out of limits. It failed,
-as it should, on a layout with a large Metal5 plate added, on a layout without
-the ``clary_bdm`` cell and without the kit's KLayout setup.
+density deck takes them, against the limits that it reads from the kit's rule
+values. It writes the table, with the margin of each layer in points, to
+``build/reports/fill_density.txt`` and writes no GDS when a layer is out of
+limits. It failed, as it should, on an empty die of 600 um (Metal1 and Metal2
+over their 60% maximum, table written, no GDS). The earlier version of the
+script failed, as it should, on a layout with a large Metal5 plate added, on a
+layout without the ``clary_bdm`` cell and without the kit's KLayout setup.
+
+``flow/fill_timing.tcl`` measures the coupling of the metal fill on a finished
+build, since the flow's and the sign-off's extractions read the routed database,
+which has no fill. It adds the fill boxes of ``final/clary_bdm.gds`` to the
+final database as one grounded net, extracts it as the finish stage does, and
+times func in one-corner sessions, setup at the slow corner and hold at the fast
+corner, at the worst 100 endpoints of the flow's SPEF. Without fill boxes the
+same extraction reproduces the flow's SPEF exactly. In run fill_01, on the
+netlist of signoff_03 with the fill of fill_01, the fill raised the net
+capacitance by 15.0% in all (11.5% for the median net), the worst setup slack
+fell from +1.268 to +1.048 ns and the worst hold slack from +0.062 to
++0.060 ns. The script failed, as it should, on a build whose GDS has no fill.
 
 Tester vectors
 --------------
@@ -540,11 +556,19 @@ runs have none.
 Not covered
 -----------
 
-The power and MBIST netlist simulations and the scan shift simulation have no
-delays, so they cannot see a glitch, the order of two neighbouring flops or a
-hold problem. The timing extraction reads the layout database, which has no
-metal fill, so the coupling of fill shapes to wires (0.43 um from Metal2 and
-Metal3 wires at the closest) is not in the timing figures. The fill's density
-margins are thin on GatPoly (1.0 point above its minimum), Activ (2.9 points)
-and the weakest Metal3 window (2.8 points), so a changed layout can stop the
-finish stage on its own density check. 
+The power simulations have no delays, so they cannot see glitch power. The
+runs with SDF (scan shift, MBIST and the tester files) take the cells' and
+wires' delays but no timing check, since Icarus does not support them, so a
+setup or hold violation shows only where it changes a captured value.
+
+Neither the sign-off's timing nor the flow's sees the metal fill, because both
+extract the routed database. ``flow/fill_timing.tcl`` gives its effect on a
+finished build, but it grounds the fill, which floats in silicon, so its
+figures bound the added load from above and leave out the coupling that a
+floating fill shape passes between two signal nets. It is not run by
+``make signoff``. The thinnest fill density margins of fill_01 are GatPoly
+(2.7 points above its minimum), the global Activ density (3.1 points) and the
+global Metal2 density (3.4 points). The Activ and GatPoly fill is confined to
+the area outside every cell, 17% of the die, so a layout with less room
+between the pad ring and the core can stop the finish stage on its own density
+check.

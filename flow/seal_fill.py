@@ -1,3 +1,6 @@
+import json
+import math
+import os
 import sys
 import time
 
@@ -20,7 +23,8 @@ def stop(text):
 try:
     gds_in, gds_out
 except NameError:
-    stop("usage: klayout -n sg13g2 -zz -r seal_fill.py -rd gds_in=UNFILLED.gds -rd gds_out=FILLED.gds")
+    stop("usage: klayout -n sg13g2 -zz -r seal_fill.py -rd gds_in=UNFILLED.gds -rd gds_out=FILLED.gds"
+         " [-rd report=DENSITY.txt]")
 
 layout = pya.Layout()
 layout.read(gds_in)
@@ -98,6 +102,62 @@ trans = drawn(26)
 no_metal_fill = drawn(160)
 
 
+# density limits and window sizes from the kit's rule values, read as its density deck reads them
+rules = {}
+for name in ("tech/drc/rule_decks/sg13g2_tech_default.json", "python/sg13g2_pycell_lib/sg13g2_tech_mod.json"):
+    paths = [os.path.join(folder, name) for folder in os.environ.get("KLAYOUT_PATH", "").split(":") if folder]
+    found = [path for path in paths if os.path.isfile(path)]
+    if not found:
+        stop("the kit's rule values %s are not under KLAYOUT_PATH" % name)
+    with open(found[0]) as handle:
+        rules.update(json.load(handle)["drc_rules"])
+
+# layer, number, global rules and window rules as (name, key) for the minimum and the maximum
+density_rules = [("Activ", 1, ("AFil.g", "AFil_g"), ("AFil.g1", "AFil_g1"), ("AFil.g2", "AFil_g2"),
+                  ("AFil.g3", "AFil_g3"), "AFil_g_w"),
+                 ("GatPoly", 5, ("GFil.g", "GFil_g"), None, None, None, None)]
+for level, number in zip(range(1, 6), (8, 10, 30, 50, 67)):
+    prefix = "M1" if level == 1 else "Mn"
+    density_rules.append(("Metal%d" % level, number, ("M%d.j" % level, prefix + "_j"), ("M%d.k" % level, prefix + "_k"),
+                          ("M%dFil.h" % level, "MFil_h"), ("M%dFil.k" % level, "MFil_k"), "MFil_h_w"))
+for level, number in ((1, 126), (2, 134)):
+    density_rules.append(("TopMetal%d" % level, number, ("TM%d.c" % level, "TM%d_c" % level),
+                          ("TM%d.d" % level, "TM%d_d" % level), None, None, None))
+
+
+def rule_value(key):
+    if key not in rules:
+        stop("the kit's rule values have no %s" % key)
+    return float(rules[key])
+
+
+def limit(rule):
+    return None if rule is None else 100 * rule_value(rule[1])
+
+
+def rule_names(low, high):
+    names = [rule[0] for rule in (low, high) if rule]
+    return names[0] if len(names) == 1 else "%s/%s" % (names[0], names[1].rsplit(".", 1)[1])
+
+
+# windows as the kit's deck steps them: from the lower left, plus a last row and column against the top and right edge
+def density_windows(size):
+    side, step = um(size), um(size) // 2
+    columns = sorted({*range(0, die.width() - side, step), max(die.width() - side, 0)})
+    rows = sorted({*range(0, die.height() - side, step), max(die.height() - side, 0)})
+    return [pya.Box(x, y, x + side, y + side).moved(die.left, die.bottom) & die for x in columns for y in rows]
+
+
+def margin(value, low, high):
+    return min(value - low if low is not None else math.inf, high - value if high is not None else math.inf)
+
+
+def limits_text(low, high):
+    if low is not None and high is not None:
+        return "%g-%g" % (low, high)
+    return "min %g" % low if low is not None else "max %g" % high
+
+
 # each fill cell also carries its step box on a scratch layer, from which the covered area is read back
 scratch = layout.insert_layer(pya.LayerInfo())
 
@@ -118,33 +178,80 @@ def fill(region, shapes, pitch, name):
 
 
 # activ and poly, clear of every cell outline, since the cells hold all other front-end shapes
-# A tile holds an Activ square and a GatPoly bar beside it, never overlapping, so GFil.j has no end cap to check.
-front = fill_area - outlines.sized(um(1.2)) - bond_pads.sized(um(3.0)) - trans.sized(um(1.5))
+# A tile holds an Activ bar and a GatPoly bar beside it, never overlapping, so GFil.j has no end cap to check. Activ
+# sits 0.21 um and GatPoly 0.4 um inside the step box, half of AFil.b and GFil.c, so tiles of any two passes may abut.
+# The outline clearance of 1.3 um keeps Activ 1.51 um from a cell, beyond AFil.i, and GatPoly 1.7 um.
+front = fill_area - outlines.sized(um(1.3)) - bond_pads.sized(um(1.0)) - trans.sized(um(1.5))
 front -= drawn(1, 23) + drawn(5, 23)
 for number in (1, 5, 6, 31):
     front -= pya.Region(top.shapes(layer(number, 0))).sized(um(1.5))
 log("front-end fill area %.3f mm2" % (front.area() * dbu * dbu * 1e-6))
-remaining = fill(front, [(1, 22, (0.3, 0.3, 4.7, 4.7)), (5, 22, (5.15, 0.45, 8.15, 4.55))], (8.6, 5.0),
-                 "clary_bdm_fill_activ_poly")
-remaining = fill(remaining, [(1, 22, (0.3, 0.3, 4.7, 4.7))], (5.0, 5.0), "clary_bdm_fill_activ")
-fill(remaining, [(5, 22, (0.45, 0.45, 1.55, 4.55))], (2.0, 5.0), "clary_bdm_fill_poly")
+remaining = front
+for height in (10.42, 5.22):
+    remaining = fill(remaining, [(1, 22, (0.21, 0.21, 5.01, height - 0.21)), (5, 22, (5.31, 0.4, 9.71, height - 0.4))],
+                     (10.11, height), "clary_bdm_fill_activ_poly_%d" % round(height))
+remaining = fill(remaining, [(1, 22, (0.21, 0.21, 4.79, 4.79))], (5.0, 5.0), "clary_bdm_fill_activ")
+fill(remaining, [(5, 22, (0.4, 0.4, 1.5, 4.6))], (1.9, 5.0), "clary_bdm_fill_poly")
 log("front-end fill done")
 
-# metals: squares in the open, then bars along the channels between wires
+
+# density of a layer as the kit's density deck counts it
+def coverage(number):
+    total = drawn(number) + pya.Region(top.begin_shapes_rec(layer(number, 22)))
+    if number == 1:
+        total += drawn(1, 20)
+    else:
+        total -= drawn(number, 24)
+    return total.merged()
+
+
+# squares in the open, then bars along the channels between wires; returns the fill cells
+def fill_metal(region, name, number, square_gap, bar_gap, suffix):
+    cells = []
+    for width, height, gap in ((4.5, 4.5, square_gap), (1.0, 4.5, bar_gap), (4.5, 1.0, bar_gap), (1.0, 1.0, bar_gap)):
+        inset = gap / 2
+        cells.append("clary_bdm_fill_%s_%dx%d%s" % (name.lower(), round(width * 10), round(height * 10), suffix))
+        shape = (number, 22, (inset, inset, inset + width, inset + height))
+        region = fill(region, [shape], (width + gap, height + gap), cells[-1])
+    return cells
+
+
+# metals
 # Clearance and gaps differ by layer to keep every 800 um window within the limits. Sparse routing in the middle of
 # the core needs close bars on Metal2 and Metal4, while the pad ring pushes Metal3 to Metal5 towards the maximum.
 # The fill region stops half a bar gap short of the clearance, since each shape sits that far inside its step box.
-metals = [("Metal1", 8, 0.75, 0.5, 0.5), ("Metal2", 10, 0.43, 0.5, 0.43), ("Metal3", 30, 0.65, 1.5, 0.43),
-          ("Metal4", 50, 0.5, 2.0, 0.5), ("Metal5", 67, 1.0, 2.0, 1.0)]
-for name, number, clearance, square_gap, bar_gap in metals:
+# A layer with a window less than thin_margin points above the kit's minimum is filled again, with the close pattern
+# of Metal2 inside its thin windows only, so that the pad ring keeps the sparse one.
+thin_margin = 8.0
+close = (0.43, 0.43, 0.43)
+metals = [("Metal1", 8, (0.75, 0.5, 0.5)), ("Metal2", 10, close), ("Metal3", 30, (0.65, 1.5, 0.43)),
+          ("Metal4", 50, (0.5, 2.0, 0.5)), ("Metal5", 67, (1.0, 2.0, 1.0))]
+metal_windows = density_windows(rule_value("MFil_h_w"))
+thin_limit = 100 * rule_value("MFil_h") + thin_margin
+
+
+def metal_free(number, clearance, bar_gap):
     free = fill_area - drawn(number).sized(um(clearance - bar_gap / 2)) - drawn(number, 23) - drawn(number, 24)
     free -= no_metal_fill + pads.sized(um(1.0)) + bond_pads.sized(um(5.0)) + trans.sized(um(1.0))
     if number != 67:
         free -= sram.sized(um(1.0))
-    for width, height, gap in ((4.5, 4.5, square_gap), (1.0, 4.5, bar_gap), (4.5, 1.0, bar_gap), (1.0, 1.0, bar_gap)):
-        inset = gap / 2
-        free = fill(free, [(number, 22, (inset, inset, inset + width, inset + height))], (width + gap, height + gap),
-                    "clary_bdm_fill_%s_%dx%d" % (name.lower(), round(width * 10), round(height * 10)))
+    return free
+
+
+for name, number, (clearance, square_gap, bar_gap) in metals:
+    cells = fill_metal(metal_free(number, clearance, bar_gap), name, number, square_gap, bar_gap, "")
+    total = coverage(number)
+    thin = [box for box in metal_windows if 100 * total.area(box) / box.area() < thin_limit]
+    if thin and (clearance, square_gap, bar_gap) != close:
+        for cell in cells:
+            layout.delete_cell(layout.cell(cell).cell_index())
+        zone = pya.Region()
+        for box in thin:
+            zone.insert(box)
+        zone.merge()
+        fill_metal(metal_free(number, close[0], close[2]) & zone, name, number, close[1], close[2], "_close")
+        fill_metal(metal_free(number, clearance, bar_gap) - zone, name, number, square_gap, bar_gap, "")
+        log("%s filled again with the close pattern in %d thin windows" % (name, len(thin)))
     log("%s fill done" % name)
 
 # top metals
@@ -154,33 +261,49 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
     fill(free, [(number, 22, (1.55, 1.55, 9.55, 9.55))], (11.1, 11.1), "clary_bdm_fill_%s" % name.lower())
     log("%s fill done" % name)
 
-# density over the die and in windows of 800 um at a step of 400 um, as the kit's density deck takes them
+# density table, written before the verdict so that a failed run leaves it too
 area = die.area()
-window = um(800.0)
-columns = sorted({*range(0, die.width() - window, window // 2), max(die.width() - window, 0)})
-rows = sorted({*range(0, die.height() - window, window // 2), max(die.height() - window, 0)})
-windows = [pya.Box(x, y, x + window, y + window).moved(die.left, die.bottom) & die for x in columns for y in rows]
-# kit limits in percent: global minimum and maximum, then window minimum and maximum
-limits = {"Activ": (1, 35, 55, 25, 65), "GatPoly": (5, 15, 100, 0, 100), "TopMetal1": (126, 25, 70, 0, 100),
-          "TopMetal2": (134, 25, 70, 0, 100)}
-limits.update({"Metal%d" % level: (number, 35, 60, 25, 75) for level, number in zip(range(1, 6), (8, 10, 30, 50, 67))})
+lines = ["%s fill density, %s; global over the die %s um, windows as the kit's density deck steps them"
+         % (top_name, gds_out, die.to_dtype(dbu)),
+         "margin in points to the nearer limit, negative when outside; lowest window by its lower left corner in um",
+         "",
+         "%-10s %6s %7s  %-11s %-7s %7s  %7s %7s  %-10s %-13s %-7s %7s"
+         % ("layer", "drawn", "global", "rule", "limits", "margin", "min", "max", "lowest", "window rule", "limits",
+            "margin")]
 failed = []
-print("%-10s %8s %8s %8s %8s" % ("layer", "drawn", "filled", "min 800", "max 800"))
-for name, (number, low, high, window_low, window_high) in limits.items():
-    total = drawn(number) + pya.Region(top.begin_shapes_rec(layer(number, 22)))
-    if number == 1:
-        total += drawn(1, 20)
-    else:
-        total -= drawn(number, 24)
-    total.merge()
+for name, number, global_low, global_high, window_low, window_high, window_key in density_rules:
+    total = coverage(number)
     density = 100 * total.area() / area
-    local = [100 * total.area(box) / box.area() for box in windows]
-    print("%-10s %7.1f%% %7.1f%% %7.1f%% %7.1f%%" % (name, 100 * drawn(number).area() / area, density, min(local),
-                                                   max(local)), flush=True)
-    if not (low <= density <= high and window_low <= min(local) and max(local) <= window_high):
-        failed.append(name)
+    low, high = limit(global_low), limit(global_high)
+    global_margin = margin(density, low, high)
+    row = "%-10s %6.2f %7.2f  %-11s %-7s %+7.2f" % (name, 100 * drawn(number).area() / area, density,
+                                                  rule_names(global_low, global_high), limits_text(low, high),
+                                                  global_margin)
+    if global_margin < 0:
+        failed.append(rule_names(global_low, global_high))
+    if window_key:
+        windows = density_windows(rule_value(window_key))
+        local = [100 * total.area(box) / box.area() for box in windows]
+        lowest = windows[local.index(min(local))].to_dtype(dbu)
+        low, high = limit(window_low), limit(window_high)
+        window_margin = min(min(local) - low, high - max(local))
+        row += "  %7.2f %7.2f  %-10s %-13s %-7s %+7.2f" % (min(local), max(local), "%g,%g" % (lowest.left,
+                                                        lowest.bottom), rule_names(window_low, window_high),
+                                                        limits_text(low, high), window_margin)
+        if window_margin < 0:
+            failed.append(rule_names(window_low, window_high))
+    lines.append(row.rstrip())
+lines += ["", "%d windows of %g um at a step of %g um" % (len(metal_windows), rule_value("MFil_h_w"),
+                                                         rule_value("MFil_h_w") / 2),
+          "outside the kit's limits: %s" % ", ".join(failed) if failed else "all within the kit's limits"]
+build = os.path.dirname(os.path.dirname(os.path.abspath(gds_out)))
+report = globals().get("report") or os.path.join(build, "reports", "fill_density.txt")
+os.makedirs(os.path.dirname(report), exist_ok=True)
+with open(report, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines), flush=True)
 if failed:
-    stop("density outside the kit's limits on %s; %s not written" % (", ".join(failed), gds_out))
+    stop("density outside the kit's limits (%s); %s not written" % (", ".join(failed), gds_out))
 
 layout.delete_layer(scratch)
 options = pya.SaveLayoutOptions()
