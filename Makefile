@@ -228,10 +228,48 @@ signoff: $(FINAL).gds views
 	    "tests/antenna/run.sh --gds $(FINAL)_unfilled.gds" \
 	    "$(MAKE) macro-pins" \
 	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
-	    "python3 flow/ir_map.py $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png" \
+	    "python3 flow/ir_map.py --scale 1.25 $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png" \
 	    "python3 flow/exception_table.py --report $(SIGNOFF_OUT)/whole/report.json --work $(BUILD)/exceptions --out $(BUILD)/reports/exceptions.txt"; do \
 	    echo "== $$step"; \
 	    $$step || failed="$$failed|$$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed steps: $$failed"; exit 1; fi; \
 	echo "every step of make signoff ran and passed"
+
+# metal-only ECO on the spare cells of the finished chip: eco/example_reset_value.tcl lists the edits, and its
+# RTL and bench patches go to a copy of the sources, whose synthesis the ECO's sign-off compares with the layout
+.PHONY: eco-example eco-example-bench eco-example-signoff
+ECO_EXAMPLE := $(BUILD)/eco_example
+ECO_EXAMPLE_PATCHES := eco/example_reset_value_rtl.patch eco/example_reset_value_tb.patch
+
+eco-example: $(ECO_EXAMPLE)/1_synth.v $(ECO_EXAMPLE)/clary_bdm.gds
+
+$(ECO_EXAMPLE)/src/design.json: design.json $(RTL_FILES) tb/clary_bdm_tb.sv $(ECO_EXAMPLE_PATCHES)
+	rm -rf $(ECO_EXAMPLE)/src
+	mkdir -p $(ECO_EXAMPLE)/src
+	cp -r rtl tb $(ECO_EXAMPLE)/src/
+	for patch in $(ECO_EXAMPLE_PATCHES); do patch -s --no-backup-if-mismatch -d $(ECO_EXAMPLE)/src -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open("design.json")); copy = sys.argv[1]; \
+	    design["files"] = [copy + "/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = [copy + "/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_EXAMPLE)/src $@
+
+$(ECO_EXAMPLE)/1_synth.v: $(ECO_EXAMPLE)/src/design.json flow/synth.tcl
+	$(call run_stage,eco_example_synth,env BUILD=$(ECO_EXAMPLE) RTL_FILES="$(addprefix $(ECO_EXAMPLE)/src/,$(RTL_FILES))" yosys -c flow/synth.tcl)
+
+$(ECO_EXAMPLE)/clary_bdm.gds: $(BUILD)/final/clary_bdm.gds flow/setup.tcl flow/eco_metal.tcl eco/example_reset_value.tcl
+	$(call run_stage,eco_example,env BUILD=$(ECO_EXAMPLE) ECO_BASE=$(BUILD)/final/clary_bdm ECO_CHANGE=eco/example_reset_value.tcl openroad -no_init -exit flow/eco_metal.tcl)
+
+# the register run of the patched bench on the ECO netlist, with the kit's Verilog models and with models from
+# the kit's Liberty; every run is made, and the target fails if any of them failed
+eco-example-bench: eco-example
+	@failed=0; \
+	for models in kit liberty; do \
+	    eco/bench.sh --netlist $(ECO_EXAMPLE)/clary_bdm.v --bench $(ECO_EXAMPLE)/src/tb/clary_bdm_tb.sv \
+	        --models $$models --test registers || failed=1; \
+	done; \
+	exit $$failed
+
+eco-example-signoff: eco-example
+	signoff run signoff/clary_bdm_eco.toml --only design,bench,frozen,equiv,rtl,structure,gatesim,faults \
+	    -D base=$(BUILD)/final/clary_bdm.odb -D eco=$(ECO_EXAMPLE) -j $(THREADS) --out $(SIGNOFF_OUT)/eco_example

@@ -810,6 +810,49 @@ corner. Placement regions hold each unit in its area, and soft blockages keep
 the channels between macros free of logic.
 
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells allow a logic change in the metal and via layers alone. They are
+added after global placement, once the scan chains are stitched, and number 1%
+of the logic cells counted at that point (tie cells aside), in clusters of ten:
+
+==============  =====  ======================================================
+Cell            Count  Use
+==============  =====  ======================================================
+sg13g2_inv_2    2      inversion, or a buffer as a pair
+sg13g2_nand2_1  2      gating and small decodes
+sg13g2_nor2_1   2      gating and small decodes
+sg13g2_mux2_1   1      a select or a hold path
+sg13g2_dfrbp_1  1      a register with reset, with Q and Q_N
+sg13g2_tielo    2      hold the cluster's inputs low, at most eight each
+==============  =====  ======================================================
+
+Two tie cells are needed because the library limits a fanout to eight, and a
+cluster has 16 inputs. Every input is tied low and every output is left open.
+The flop's clock and reset are tied too, so it is on no clock tree and on no
+scan chain, and it stays in reset until a change takes it.
+
+The clusters stand on a grid over the core. Every grid point whose cluster box
+(24 by 16 um) clears the macro halos, the channels between macros and a 10 um
+margin inside the core edge holds one cluster. The grid is the smallest one
+with columns and rows differing by at most one that gives enough free points,
+so the spares are spread evenly over the standard-cell area. Cells beside the
+macro rows are further from a cluster than cells in the open core.
+
+The gates and tie cells are dont_touch, so that repair neither sizes, buffers
+nor removes them. The flop is left free, since a dont_touch flop stops the
+clock tree builder. Instances are named spare_<cluster>_<kind>, with the kinds
+inv0, inv1, nand0, nand1, nor0, nor1, mux, flop, tie0 and tie1, and the tie
+nets spare_<cluster>_tie0_lo and spare_<cluster>_tie1_lo. The placement stage
+writes the count of each cell and the grid to ``reports/spares.txt``.
+
+In the two-lane chip (run signoff_04) 46,714 logic cells give 47 clusters, and
+the 8 by 9 grid, at a pitch of 195.7 by 173.9 um, has 48 free points, so 480
+spare cells (1.03%) are placed: 96 each of the inverters, NAND2, NOR2 and tie
+cells, and 48 each of the muxes and flops.
+
+
 Clock tree
 ----------
 

@@ -102,9 +102,18 @@ proc clock_root {iterm} {
 }
 set flops 0
 set gated 0
+set spare_flops 0
 set roots [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+
+    # an unused spare flop has its clock on a tie cell of its cluster, and is counted apart
+    set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {[string match spare_* [$inst getName]] && $clock_driver ne "NULL" &&
+        [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     lassign [clock_root [$inst findITerm CLK]] root behind_gate
     dict incr roots $root
@@ -120,8 +129,8 @@ if {$domain == 0 || [dict size $strays]} {
 set share [expr {100.0 * $gated / $domain}]
 result "clock gates" [expr {$share >= $gated_limit}] \
     [format "%d of %d clk flops behind a gate (%.1f%%), limit %.1f%%" $gated $domain $share $gated_limit]
-lappend lines [format "     %d of all %d flops (%.1f%%), flops by clock pad: %s" $gated $flops \
-    [expr {100.0 * $gated / $flops}] $roots]
+lappend lines [format "     %d of all %d flops (%.1f%%), flops by clock pad: %s, unused spare flops %d" $gated $flops \
+    [expr {100.0 * $gated / $flops}] $roots $spare_flops]
 
 set handle [open $reports/check_chip.txt w]
 puts $handle [join $lines "\n"]

@@ -15,8 +15,41 @@ close $handle
 puts "[llength $macro_pins] macro inputs get a buffer"
 
 set block [ord::get_db_block]
+# placement and connectivity before the changes, so that every net whose pins change or move is routed again,
+# including those that repair splits, merges or swaps without moving a cell
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
 remove_fillers
 global_route -start_incremental
+
+# repair on the routed parasitics at sign-off's corner spread, since the finish stage's extraction read up to
+# 0.5 ns more setup slack than sign-off did, and left slews of 3.5 ns on nets that the router had lengthened
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/objects/5_2_route_$corner.spef
+}
+# the soft outputs stay out of repair, as at global routing, because with both corners loaded the forwarded
+# clock's latency mixes them, and their delay cells are set by hand
+set soft_outputs [get_ports {out_soft[*] out_valid}]
+set_false_path -to $soft_outputs
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+unset_path_exceptions -to $soft_outputs
 
 # one buffer a pin, placed just outside the macro's pin edge
 set touched_nets {}
@@ -88,17 +121,13 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {[$box xMin] + round(($x - [$box xMin]) / double($site_width)) * $site_width}] [$box yMin]
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-}
 detailed_placement
 check_placement -verbose
 
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match eco_macro_* $name] || [dict get $before $name] ne [$inst getLocation]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         lappend moved $name
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -108,7 +137,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "[llength $moved] cells placed or moved, [llength [lsort -unique $touched_nets]] nets rerouted"
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        lappend touched_nets $net
+    }
+}
+puts "[llength $moved] cells placed, moved or resized, [llength [lsort -unique $touched_nets]] nets rerouted"
 foreach net [lsort -unique $touched_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

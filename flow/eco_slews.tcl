@@ -2,13 +2,18 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 
-# routed parasitics for both corners
+# routed parasitics for each corner, with the spread that sign-off applies to the nominal rules (capacitance
+# 1.12 and 0.88 times, resistance 1.02 and 0.98 times), for this session and for the repair of eco.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build/objects/5_2_route.spef
-write_spef $spef
+foreach {corner res_factor cap_factor} {slow 1.02 1.12 fast 0.98 0.88} {
+    adjust_rc -res_factor $res_factor -cc_factor $cap_factor -gndc_factor $cap_factor
+    write_spef $build/objects/5_2_route_$corner.spef
+    adjust_rc -res_factor [expr {1.0 / $res_factor}] -cc_factor [expr {1.0 / $cap_factor}] \
+        -gndc_factor [expr {1.0 / $cap_factor}]
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $build/objects/5_2_route_$corner.spef
 }
 
 # the macro inputs' limit is 0.595 ns, and sign-off's extraction has read up to 1.9 times the slew that this

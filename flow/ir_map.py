@@ -10,6 +10,7 @@ parser.add_argument("ir_folder", help="the ir/ folder of a sign-off run")
 parser.add_argument("png_file")
 parser.add_argument("--supply", type=float, default=1.2)
 parser.add_argument("--bins", type=int, default=160)
+parser.add_argument("--scale", type=float, default=1.0, help="load as a multiple of the run's power; the drop is linear in it")
 args = parser.parse_args()
 
 # worst drop in each bin, from every pin voltage of the rail
@@ -26,7 +27,7 @@ for net in ("VDD", "VSS"):
             x = float(row["X location"])
             y = float(row["Y location"])
             volts = float(row["Voltage"])
-            drop = args.supply - volts if net == "VDD" else volts
+            drop = (args.supply - volts if net == "VDD" else volts) * args.scale
             rows.append((x, y, drop))
             extent = [min(extent[0], x), min(extent[1], y), max(extent[2], x), max(extent[3], y)]
     if not rows:
