@@ -465,15 +465,25 @@ for a cycle after, as the macro requires. An interlock holds the functional
 logic off during that window, and a loss of the BIST selection stops the March
 before A_BIST_EN falls.
 
-The macro clocks arrive about 0.9 ns ahead of the mean flop clock arrival. The
-address and enable hold at the macro is up to 1.0 ns at a realistic clock slew.
-With the lead, that hold ends 0.1 ns after the launching flop's clock edge, and
-the flop's clock-to-output delay covers it. On the read path the data reaches
-the DOUT register 7.3 - 0.9 = 6.4 ns after the flops' clock edge, which leaves
-3.6 ns before the next edge, and about 2.7 ns after the 0.3 ns setup
-uncertainty, OCV and the register's setup time. The lead is paid for on the
-address path into the macro, which has 9.1 ns less the macro's setup time. The
-clock tree record states the lead actually built.
+The macro clocks were planned about 0.9 ns ahead of the mean flop clock
+arrival, to cover an address and enable hold of up to 1.0 ns at the macro. The
+two-lane chip is built with a lead of 0.633 to 0.693 ns (mean 0.659 ns, slow
+corner after extraction, ``make check-chip`` on run signoff_04), so the planned
+figure is corrected to the lead built. The slack at the macro pins, reported by
+``make macro-pins`` per mode and corner, is what holds, and it is positive
+everywhere; on the routed chip of signoff_04 before its final ECO repair it
+read, in ns:
+
+=================  ========  ============  ============  ============
+Pins               Check     slow          typical       fast
+=================  ========  ============  ============  ============
+functional inputs  setup     3.618         6.120         7.485
+functional inputs  hold      0.381         0.213         0.122
+BIST inputs        setup     5.470         7.144         8.091
+BIST inputs        hold      0.722         0.420         0.258
+read data          setup     1.870         5.022         6.813
+read data          hold      6.592         3.911         2.373
+=================  ========  ============  ============  ============
 
 
 Burst timing
@@ -861,7 +871,7 @@ runs east along the centre strip. The unit clock gates (u_cg_writer,
 g_lane[0].u_cg and g_lane[1].u_cg, u_cg_estimator, u_cg_packer and u_cg_mbist) sit at
 taps of the trunk near their units, all at the same trunk depth, and the
 register file gates its own flops. Each macro has its own gate in its wrapper,
-tapped so that the macro clocks lead the flops by about 0.9 ns. The insertion
+tapped so that the macro clocks lead the flops, by 0.66 ns as built. The insertion
 delay from the CLK pad is at most 3.5 ns at the slow corner, to the west input
 registers and the east output registers alike. ``out_clk`` is taken from the
 east branch ahead of the packer's gate. At least 90% of all flops sit behind
@@ -899,7 +909,8 @@ Core                    about 1,565 um square at 52% utilization of the
                         routed chip
 Die                     about 2,327 um square, at most 5.5 mm2
 Clock insertion         3.5 ns from the CLK pad, slow corner
-SRAM clock lead         about 0.9 ns ahead of the mean flop arrival
+SRAM clock lead         0.66 ns ahead of the mean flop arrival as built,
+                        with positive slack at every macro pin
 Static IR drop          1.6% per rail at full-load power
 Latency                 4,298 cycles with two lanes, 2,250 with four
 Burst interval          6,656 cycles with two lanes, 4,608 with four

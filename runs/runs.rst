@@ -21,3 +21,16 @@ signoff_03  01ddb14  sign-off   +1.007   0        +0.062  0         0       1,41
 ==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 The area counts standard cells and macros (48.7% of the core placed, 51% routed).
+
+Two-lane runs:
+
+==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+Run         Commit   Stage      WNS, ns  TNS, ns  Hold    Overflow  DRC     Area, um2        Record
+==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+synth_02    e774e95  synthesis  n/a      n/a      n/a     n/a       n/a     507,217 (cells)  synth_02.rst
+route_02    c2169b6  routed     -0.601   -7.612   +0.028  0         0       1,274,847        route_02.rst
+signoff_04  2575174  sign-off   +0.031   0        +0.051  0         not run 1,276,610        README.md
+==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+
+signoff_04 ran only part of the sign-off (the checks listed in the README) in the
+working build; runs/signoff.csv holds its figures.

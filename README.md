@@ -5,81 +5,82 @@ bursts of 4,096 QPSK symbols from a channelizer, estimates each burst's
 frequency, phase and gain from a pseudo-random pilot superimposed about 10 dB
 below the data, and delivers 4-bit soft decisions to the hub's decoder. It is a
 full chip in IHP SG13G2: a ring of 66 pads, eight 1024x16 SRAMs in two buffers
-of four banks, four demodulator lanes, an estimator, an SPI register file and an
+of four banks, two demodulator lanes, an estimator, an SPI register file and an
 IEEE 1149.1 TAP with scan and memory BIST, on one 100 MHz core clock. The chip
 is implemented flat as the level `clary_bdm`.
 
-![Routed chip, run signoff_03](runs/images/signoff_03.png)
+![Routed two-lane chip, run signoff_04](runs/images/signoff_04.png)
 
-The chip is not signed off. The release run signoff_02 (`make signoff` from a
-clean checkout at commit 38a7c71) built the GDS with seal ring and fill, the
-hand-off views and every own script, and signoff_03 repeated it from the ECO
-stage on with diodes at the SRAM inputs (commit 01ddb14). Every own script
-passes, and the whole sign-off run passes every check but one: `routing` fails
-its top_layer item
-because it counts the 48 bond pads, the chip's signal ports, as signal nets on
-TopMetal2. That is a limit of the command for a chip with a pad ring, listed in
-signoff/pending as a tool row, and the project's own layer check
-(`flow/check_layers.py`) stands in for it: no signal or clock wire lies above
-Metal5, and every signal port sits on a bond pad.
+The chip is not signed off, and release 1.0 has not been made. The two-lane
+chip was built from synthesis to GDS with seal ring and fill at commit 2575174
+(run signoff_04, in the working build, not from a clean checkout), and the
+sign-off command passed every check that was run on it: lock, design, bench,
+size, placement, routing, power, slack, exceptions, constrained, electrical,
+clocks, sdc, corners, parasitics, goals and rebuilt. DRC, LVS, the RTL proof,
+coverage, mutants, faults and the own scripts of `make signoff` were not run on
+this build, and the release run (`make signoff` from a clean checkout, then
+`signoff run signoff/clary_bdm.toml --release`) was not made. DRC and LVS
+passed on an earlier two-lane build without fences and spares, and coverage and
+mutants on the two-lane RTL (doc/verification.rst).
 
 ## Targets and results
 
+Figures of the two-lane chip are from run signoff_04 (commit 2575174) unless the
+row names another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst interval | 4,608 cycles | 4,608, every burst accepted and bit-exact | bench `test=workload`, signoff_03 |
-| Latency, last sample to first soft word | at most 2,250 cycles | 2,214 | bench `test=workload`, signoff_03 |
-| Bit-exact output against the model | all words | 16,384 of 16,384 words (8 bursts) | bench `test=workload`, signoff_03 |
-| Symbol error rate at 10 dB Es/N0 | stated | 1.5e-3 (ideal QPSK 1.6e-3) | tests/cases/workload_summary.txt |
-| Standard cells | about 32,000 (ceiling 64,000) | 52,970 logic cells, open in signoff/pending | synth_01 |
-| Setup and hold, every mode, slow, typical and fast | no negative slack, 5% OCV, 0.3 ns and 50 ps uncertainty | met; func +1.007 ns setup, +0.062 ns hold | signoff_03 |
-| Slew, capacitance and fanout | kit limits | met, SRAM inputs repaired by the ECO stage | eco_01, signoff_03 |
-| Antenna ratios | kit rules | met, also with the kit's deck counting only diodes joined below the checked metal | `tests/antenna/run.sh`, signoff_03 |
-| Clock insertion from the CLK pad | at most 3.5 ns | 2.95 ns (slow corner, extracted, from the `in_clk` port) | `make check-chip`, signoff_03 |
-| SRAM clock lead | about 0.9 ns | 0.77 ns, open in signoff/pending | `make check-chip`, signoff_03 |
-| Flops behind clock gates | at least 90% | 95.5% of all 3,700 flops (99.3% of CLK flops) | `make check-chip`, signoff_03 |
-| Core | square, 52% utilization | 1,665 um square, 51.1% routed | `make check-chip`, signoff_03 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond pads are TopMetal2 | `flow/check_layers.py`, signoff_03 |
-| Standard-cell power at full load | measured | 36.9 mW (typical corner, steady state) | `make power`, signoff_03 |
-| Idle power | at most 15% of full load | 2.9% (1.06 mW) | `make power`, signoff_03 |
-| One burst in four slots | at most 40% of full load | 28.3% (10.4 mW) | `make power`, signoff_03 |
-| SRAMs while idle | none enabled | none enabled | `make power`, signoff_03 |
-| Static IR drop | at most 1.6% per rail at full load (2% at 1.25 times) | 0.35% VDD, 0.36% VSS | signoff_03 |
-| DRC with seal ring and fill | no violation | none (kit deck with density rules) | signoff_03 |
-| LVS | clean | clean, 25 of 25 items | signoff_03 |
-| Scan | 16 chains, west to east, shift on the final netlist | 16 chains of 222 to 223 flops, shift passes | `tests/scan/run.sh`, signoff_03 |
-| Memory BIST on the final netlist | passes through the TAP | passes, and each of eight faulty macros is found | `tests/mbist/run.sh`, signoff_03 |
-| Control outputs after reset | never unknown | none unknown (four-state, final netlist) | `tests/xcheck/run.sh`, signoff_03 |
-| Line and branch coverage | at least 90% | 99.2% and 98.7% | `make test` |
-| Mutants | the command's bars | pass, 4 survivors listed in doc/verification.rst | signoff_03 |
+| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, signoff_04 |
+| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, signoff_04 |
+| Extreme-level burst (PILOT_LEVEL 0xFFF, full scale) | bit-exact | bit-exact, fails with a 25-bit lane accumulator | bench `test=extreme` |
+| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 42,792 synthesized, 42,993 counted by the size check | synth_02, signoff_04 |
+| Setup and hold, every mode, slow, typical and fast | no negative slack, 5% OCV, 0.3 ns and 50 ps uncertainty | met; +0.031 ns setup, +0.051 ns hold | signoff_04 |
+| Slew, capacitance and fanout | kit limits | met | signoff_04 |
+| Clock insertion from the CLK pad | at most 3.5 ns | 2.69 ns (slow corner, extracted) | `make check-chip`, signoff_04 |
+| SRAM clock lead | as built, with positive pin slack | 0.66 ns mean; macro pin slacks in the specification | `make check-chip`, `make macro-pins` |
+| Flops behind clock gates | at least 90% | 99.2% of CLK flops (2,982 of 3,006), spares apart | `make check-chip`, signoff_04 |
+| Core | square, 52% utilization | 1,564 um square, 52.1% routed | `make check-chip`, signoff_04 |
+| Die area | at most 5.5 mm2 | 5.41 mm2 (2,327 um square) | signoff_04 |
+| Unit placement regions | held | 99.1% to 100% of each fenced unit inside, the packer free | `make check-floorplan`, place_regions |
+| Power, sign-off workload | measured | 51.2 mW in all | signoff_04 |
+| Idle and one-in-four power | at most 15% and 40% of full load | not measured on the two-lane chip | |
+| Static IR drop, DRC, LVS | 1.6% per rail, clean, clean | not run on signoff_04 | |
+
+## Four-lane chip
+
+The first full pass built the chip with four lanes (commit 8057807, run
+signoff_03): func setup +1.007 ns and hold +0.062 ns, insertion 2.95 ns, SRAM
+lead 0.77 ns, 51.1% routed utilization on a 1,665 um core, standard cells
+36.9 mW at full load, 28.3% at one burst in four and 2.9% idle, IR 0.35% VDD
+and 0.36% VSS, DRC and LVS clean, SIGNOFF OPEN only on the routing check's
+count of the bond pads, a limit that the specification has since removed. The
+RTL still builds four lanes with LANES = 4 (`make test-lanes4` runs every bench
+run at four lanes, with bounds of 4,608 and 2,250 cycles).
 
 ## RTL freeze
 
-The RTL is frozen at commit 938e182, the RTL of every run since synth_01. The
-outline that it fixes is a core of 1,665.12 um by 1,666.98 um at (380.16,
-381.78) and a die of 2,429 um square. The core was sized at first placement
-for 52% utilization of the routed chip, counting standard cells and macros.
-The routed chip measures 51.1% (780,493 um2 of standard cells and 637,390 um2
-of macros in 2,775,722 um2 of core, run signoff_03). A later RTL change needs a
-reason from a report, a review or a failing test.
+The two-lane RTL is frozen at commit 579bd10, the RTL of signoff_04. The
+outline that it fixes is a core of 1,564.80 um by 1,564.92 um at (380.16,
+381.78) and a die of 2,327 um square, sized from the two-lane synthesis for 52%
+utilization of the routed chip; signoff_04 measures 52.1%. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the specification (doc/specification.rst), the interface
-(doc/interface.rst), the pinout (doc/pinout.rst, generated from the layout),
-the integration notes (doc/integration.rst), the power note with the IR map
-(doc/power.rst), the review table (doc/design_review.rst) and the verification
-record (doc/verification.rst); the bit-exact model and its vectors; the RTL;
-the testbench with eleven runs; the constraints for `func`, `shift` and
-`bist`; the flow from synthesis through the ECO stage to the GDS with seal ring
-and fill; the hand-off views; and the own scripts for scan, four-state
-simulation, memory BIST, clock insertion, utilization, clock gates, pinout,
-signal layers, power, idle SRAMs and antennas.
+Closed: LANES as a parameter (2 built, 4 supported), the two-lane floorplan with
+fenced units, spare cells, the ECO stage with repair on routed parasitics, the
+metal-only ECO flow (doc/eco.rst, example on the four-lane chip in
+runs/eco_metal_01.rst), narrowed and tabulated exceptions, fill margins and the
+fill timing measure, committed hand-off views compared by the rebuilt check,
+tester files and SDF simulation (doc/test.rst), integration notes with pad
+timing, and signoff/pending, which is empty.
 
-Open items stand in signoff/pending with their figures: the routing check's
-count of the bond pads (a tool row), the cell count against the estimate of
-32,000, the unit placement regions that the global placer does not honour,
-and the SRAM clock lead of 0.77 ns against the planned 0.9 ns.
+Open: the whole sign-off and the own scripts of `make signoff` on the two-lane
+chip, the release run, the power note and IR map of the two-lane chip
+(doc/power.rst still holds the four-lane figures of signoff_03), the metal-only
+ECO example on the two-lane chip, and the SDF runs on it. The unused Liberty
+margin table in the integration notes and `make check-model` date from the
+four-lane views.
 
 ## Tools
 
