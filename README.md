@@ -16,9 +16,10 @@ chip was built from synthesis to GDS with seal ring and fill at commit 2575174
 (run signoff_04, in the working build, not from a clean checkout), and the
 sign-off command passed every check that was run on it: lock, design, bench,
 size, placement, routing, power, slack, exceptions, constrained, electrical,
-clocks, sdc, corners, parasitics, goals and rebuilt. DRC, LVS, the RTL proof,
-coverage, mutants, faults and the own scripts of `make signoff` were not run on
-this build, and the release run (`make signoff` from a clean checkout, then
+clocks, sdc, corners, parasitics, goals, rebuilt, structure, equiv, crossings,
+antenna, grid, macros, gatesim and ir. DRC, LVS, the RTL proof, coverage,
+mutants, faults and the own scripts of `make signoff` were not run on this
+build, and the release run (`make signoff` from a clean checkout, then
 `signoff run signoff/clary_bdm.toml --release`) was not made. DRC and LVS
 passed on an earlier two-lane build without fences and spares, and coverage and
 mutants on the two-lane RTL (doc/verification.rst).
@@ -44,7 +45,8 @@ row names another run.
 | Unit placement regions | held | 99.1% to 100% of each fenced unit inside, the packer free | `make check-floorplan`, place_regions |
 | Power, sign-off workload | measured | 51.2 mW in all | signoff_04 |
 | Idle and one-in-four power | at most 15% and 40% of full load | not measured on the two-lane chip | |
-| Static IR drop, DRC, LVS | 1.6% per rail, clean, clean | not run on signoff_04 | |
+| Static IR drop | at most 1.6% per rail at full load | passes the sign-off's ir check | signoff_04 |
+| DRC, LVS | clean | not run on signoff_04 | |
 
 ## Four-lane chip
 
