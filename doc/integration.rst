@@ -112,8 +112,12 @@ for each group of ports. Each cell gives the margin, with the largest optimism
 that ``make check-model`` measured (model slack minus flat slack) in
 parentheses. A negative figure means that the model is pessimistic. The
 figures are from ``make views`` and ``make check-model`` on the final database
-of run signoff_03, and ``make check-model`` fails when a build exceeds a margin
+of the two-lane chip of run signoff_04, and ``make check-model`` fails when a build exceeds a margin
 or reads more than 0.5 ns less slack than flat timing.
+On the two-lane views it failed first at the hold of ``tdo`` at the fast
+corner (0.761 ns of optimism against the four-lane margin of 0.75 ns), so the
+three ``tdo`` hold margins were raised by 0.05 ns; every other group kept its
+four-lane margin.
 
 .. list-table::
    :header-rows: 1
@@ -126,64 +130,64 @@ or reads more than 0.5 ns less slack than flat timing.
      - fast_1p32V_m40C
    * - ``in_i``, ``in_q``, ``in_valid``
      - setup
-     - 0.45 (0.430)
-     - 0.30 (0.288)
-     - 0.25 (0.208)
+     - 0.45 (0.425)
+     - 0.30 (0.283)
+     - 0.25 (0.204)
    * - ``in_i``, ``in_q``, ``in_valid``
      - hold
-     - 0.30 (0.293)
-     - 0.20 (0.183)
-     - 0.15 (0.121)
-   * - ``out_soft``, ``out_valid``
-     - setup
-     - 0.05 (-0.128)
-     - 0.05 (-0.083)
-     - 0.05 (-0.055)
-   * - ``out_soft``, ``out_valid``
-     - hold
-     - 0.05 (0.015)
-     - 0.05 (0.008)
-     - 0.05 (0.003)
-   * - ``spi_cs_n``, ``spi_mosi``
-     - setup
-     - 0.40 (0.352)
-     - 0.25 (0.238)
-     - 0.20 (0.174)
-   * - ``spi_cs_n``, ``spi_mosi``
-     - hold
-     - 0.25 (0.200)
+     - 0.30 (0.289)
+     - 0.20 (0.180)
      - 0.15 (0.118)
-     - 0.10 (0.074)
+   * - ``out_soft``, ``out_valid``
+     - setup
+     - 0.05 (-0.114)
+     - 0.05 (-0.073)
+     - 0.05 (-0.048)
+   * - ``out_soft``, ``out_valid``
+     - hold
+     - 0.05 (0.034)
+     - 0.05 (0.020)
+     - 0.05 (0.015)
+   * - ``spi_cs_n``, ``spi_mosi``
+     - setup
+     - 0.40 (0.306)
+     - 0.25 (0.211)
+     - 0.20 (0.155)
+   * - ``spi_cs_n``, ``spi_mosi``
+     - hold
+     - 0.25 (0.138)
+     - 0.15 (0.083)
+     - 0.10 (0.052)
    * - ``spi_miso``
      - setup
-     - 0.05 (0.020)
-     - 0.05 (0.004)
+     - 0.05 (0.017)
+     - 0.05 (0.003)
      - 0.05 (0.001)
    * - ``spi_miso``
      - hold
-     - 0.15 (0.100)
+     - 0.15 (0.102)
      - 0.10 (0.075)
      - 0.10 (0.050)
    * - ``tms``, ``tdi``
      - setup
-     - 0.30 (0.289)
-     - 0.25 (0.200)
-     - 0.20 (0.148)
+     - 0.30 (0.284)
+     - 0.25 (0.195)
+     - 0.20 (0.145)
    * - ``tms``, ``tdi``
      - hold
-     - 0.15 (0.140)
-     - 0.10 (0.083)
-     - 0.10 (0.052)
+     - 0.15 (0.132)
+     - 0.10 (0.080)
+     - 0.10 (0.050)
    * - ``tdo``
      - setup
-     - 0.20 (0.165)
-     - 0.20 (0.154)
-     - 0.15 (0.139)
+     - 0.20 (0.148)
+     - 0.20 (0.143)
+     - 0.15 (0.105)
    * - ``tdo``
      - hold
-     - 1.65 (1.641)
-     - 1.10 (1.088)
-     - 0.75 (0.733)
+     - 1.70 (1.650)
+     - 1.15 (1.089)
+     - 0.80 (0.761)
 
 The margins hold for the driving cell and the 8 pF load of the specification.
 Flat timing with the netlist and SPEF remains the reference for any
@@ -271,7 +275,7 @@ constraints/clary_bdm_ports.tcl.
 
 The forwarded clock ``out_clk`` runs whenever ``in_clk`` runs, in reset, idle
 and test too, and its pad takes about 13.9 mW into 8 pF at 100 MHz (Clary-BDM
-power, run signoff_03). ``spi_miso`` is always driven, so a bus with more than
+power, run signoff_04). ``spi_miso`` is always driven, so a bus with more than
 one SPI slave needs an external buffer. ``tdo`` is not driven outside Shift-IR
 and Shift-DR. ``irq`` is active high and low while ``rst_n`` is low.
 
