@@ -14,7 +14,7 @@ Every file that the tester needs is written by ``tests/tester/run.sh``
 ``build/tester/``. The chain order and lengths are traced in the netlist of the
 database, so the files follow every rebuild of the chip. The files are build
 products, to be committed once they are written from the final chip. The
-figures below come from the finished four-lane chip of run signoff_03.
+figures below come from the finished two-lane chip of run signoff_04.
 
 
 Files
@@ -169,16 +169,16 @@ applied in this order:
    with the shorter chains padded at their start. One line with ``in_valid``
    low is the capture, and the unload follows with zeros shifted in.
 
-The chains run from west to east. On the chip of run signoff_03 they hold
-3,559 flops, and none of them inverts.
+The chains run from west to east. On the chip of run signoff_04 they hold
+3,006 flops, and none of them inverts.
 
 =================  =============  ===============  ======
 Chains             Scan input     Scan output      Length
 =================  =============  ===============  ======
-0, 2, 4, 6         ``in_i[k]``    ``out_soft[k]``  222
-1, 3, 5, 7         ``in_i[k]``    ``out_soft[k]``  223
-8, 9, 11, 13, 15   ``in_q[k-8]``  ``out_soft[k]``  222
-10, 12, 14         ``in_q[k-8]``  ``out_soft[k]``  223
+0                  ``in_i[0]``    ``out_soft[0]``  187
+1 to 7             ``in_i[k]``    ``out_soft[k]``  188
+8                  ``in_q[0]``    ``out_soft[8]``  187
+9 to 15            ``in_q[k-8]``  ``out_soft[k]``  188
 =================  =============  ===============  ======
 
 The 141 flops of the SCK and TCK domains are not scanned (``capture_match.txt``
@@ -188,11 +188,11 @@ memory BIST only.
 The expected unload of ``scan_capture.vec`` comes from the synthesized netlist,
 which has no chains. There every flop is loaded with the same value by name,
 the same inputs are applied with ``in_valid`` low, one CLK edge is given and
-the flops are read. Every one of the 3,559 scan flops of the routed netlist has
+the flops are read. Every one of the 3,006 scan flops of the routed netlist has
 a flop of the same name in the synthesized netlist. The capture of the
-synthesized netlist is unknown for the 32 output registers of u_sram_1_0 and
-u_sram_2_0, which are clocked in the capture while their macros have never been
-read there, and these bits are X in the file. In the routed netlist the macros
+synthesized netlist is unknown for the 64 read registers of u_sram_0_1,
+u_sram_1_1, u_sram_3_0 and u_sram_3_1, which are clocked in the capture while
+their macros have never been read there, and these bits are X in the file. In the routed netlist the macros
 are clocked during shift, since their clock gates follow the scan enable, so
 their read data differs between the two netlists.
 
@@ -200,7 +200,7 @@ their read data differs between the two netlists.
 Simulation record
 -----------------
 
-Each file was played on the netlist of the routed database of run signoff_03
+Each file was played on the netlist of the routed database of run signoff_04
 with the kit's cell and SRAM models in Icarus Verilog 13, by
 ``tests/tester/play.sh``, which drives the pins at the times above and compares
 TDO and ``out_soft`` at the strobes. ``make tester`` writes the files and plays
@@ -217,24 +217,35 @@ MBIST bench.
      - Slow SDF
      - Fast SDF
    * - ``tap_idcode.vec``
-     - pass, 156 compares, 4 s
-     - pass, 29 s
+     - pass, 156 compares, 3 s
      - pass, 32 s
+     - pass, 28 s
    * - ``tap_mbist.vec``
-     - pass, 1,337 compares, 13 s
-     - pass, 57 s
-     - pass, 56 s
+     - pass, 1,337 compares, 10 s
+     - pass, 50 s
+     - pass, 66 s
    * - ``scan_flush.vec``
-     - pass, 3,731 compares, 31 s
-     - pass, 144 s
-     - pass, 135 s
-   * - ``scan_capture.vec``
-     - pass, 3,578 compares, 21 s
+     - pass, 3,164 compares, 19 s
      - pass, 106 s
-     - pass, 95 s
+     - pass, 108 s
+   * - ``scan_capture.vec``
+     - pass, 2,986 compares, 12 s
+     - pass, 74 s
+     - pass, 64 s
+   * - scan shift bench
+     - pass (``make scan``)
+     - pass, 229 s
+     - pass, 236 s
+   * - MBIST bench
+     - pass (``make mbist``)
+     - pass, 9 Marches, 226 s
+     - pass, 9 Marches, 240 s
 
-``tests/tester/run.sh`` took 53 s and ``tests/sdf/run.sh`` 12 minutes, with at
-most three simulations at a time.
+``tests/tester/run.sh`` took 33 s and ``tests/sdf/run.sh`` 631 s, with at
+most three simulations at a time. OpenSTA finds 571 drivers without parasitics in
+the SPEF of each corner when it writes the SDF, so their nets get no wire delay
+there (the drivers were not listed). Icarus reports one path of the ``tdo`` pad that it cannot match
+(``Unable to match ModPath c2p_en -> pad``), so that pad runs without delay.
 The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
 expected TDO bit inverted (``MISS tap line 20 expected 1 got 0``), on a copy of
 ``scan_capture.vec`` with one expected bit inverted (``miss chain 5 cycle 300:
@@ -248,7 +259,7 @@ Limits
 
 * The scan content is the flush and one random capture pattern. No automatic
   test pattern generation was run and no fault coverage is known. In the
-  capture pattern 404 of the 3,559 flops change their value, and the others
+  capture pattern 678 of the 3,006 flops change their value, and the others
   keep their loaded value.
 * The expected capture depends on the synthesized netlist being correct. The
   comparison shows that routing, scan insertion and repair kept the function of

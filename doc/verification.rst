@@ -412,11 +412,12 @@ doc/test.rst from the routed database and the synthesized netlist, and
 ``tests/tester/play.sh`` plays each of them on the routed netlist in Icarus
 Verilog with the kit's models. The player drives the pins at the drive times of
 the files and compares TDO and ``out_soft`` at their strobes, and it fails on
-any mismatch. The four files pass on the routed chip of run signoff_03 without
-delays: ``tap_idcode.vec`` (156 compares), ``tap_mbist.vec`` (1,337 compares,
-a fault-free March with done and no fail bit), ``scan_flush.vec`` (3,731
-compares) and ``scan_capture.vec`` (3,578 compares). The whole script took
-53 s. The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
+any mismatch. The four files pass on the routed two-lane chip of run
+signoff_04 without delays: ``tap_idcode.vec`` (156 compares),
+``tap_mbist.vec`` (1,337 compares, a fault-free March with done and no fail
+bit), ``scan_flush.vec`` (3,164 compares) and ``scan_capture.vec`` (2,986
+compares). The whole script took 33 s. On the four-lane chip of signoff_03 the
+scan files held 3,731 and 3,578 compares. The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
 expected TDO bit inverted and on a copy of ``scan_capture.vec`` with one
 expected bit inverted, where it named the flop behind the bit
 (``u_core.u_regs.rd_data[10]_reg``).
@@ -426,12 +427,13 @@ value into every scan flop (seed 1), gives one CLK edge with ``in_valid`` low
 and the same random values on the scan inputs, and shifts every flop out. Its
 expected bits come from the same capture on the synthesized netlist, which has
 no chains: each flop there is clocked once with its loaded value forced on its
-data input, found by the instance name, and read after the capture edge. All
-3,559 scan flops of the routed netlist are matched by name, and the 141 flops
-found only in the synthesized netlist are the SCK and TCK flops, which are not
-scanned. The 32 output registers of u_sram_1_0 and u_sram_2_0 capture the
-unknown read data of the SRAM model in the synthesized netlist and are not
-compared. In this pattern 404 flops change their value.
+data input, found by the instance name, and read after the capture edge. On
+signoff_04 all 3,006 scan flops of the routed netlist are matched by name, and
+the 141 flops found only in the synthesized netlist are the SCK and TCK flops,
+which are not scanned. The 64 read registers of u_sram_0_1, u_sram_1_1,
+u_sram_3_0 and u_sram_3_1 capture the unknown read data of the SRAM model in
+the synthesized netlist and are not compared. In this pattern 678 flops change
+their value.
 
 Timing-annotated simulation
 ---------------------------
@@ -442,43 +444,37 @@ OpenSTA's ``write_sdf``, from the kit's Liberty of each corner and the SPEF of
 that corner from the views stage. The slow runs take the late value of each
 delay and the fast runs the early one. Each corner runs the scan shift bench
 of ``tests/scan``, the MBIST bench of ``tests/mbist`` (one fault-free March and
-one March with a fault in each SRAM) and the four tester files. The script took
-12 minutes, with at most three simulations at a time.
+one March with a fault in each SRAM) and the four tester files. On the
+two-lane chip of run signoff_04 the script took 631 s, with at most three
+simulations at a time, and every run passed at both corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 40 30 30
 
    * - Run
      - Slow SDF
      - Fast SDF
-     - Simulation time
    * - scan shift bench
-     - pass, 289 s
-     - pass, 272 s
-     - 38 us
+     - pass, 229 s
+     - pass, 236 s
    * - MBIST bench, nine Marches
-     - fail, 73 errors, 233 s
-     - pass, 227 s
-     - 981 us
+     - pass, 226 s
+     - pass, 240 s
    * - ``tap_idcode.vec``
-     - pass, 29 s
      - pass, 32 s
-     - 16 us
+     - pass, 28 s
    * - ``tap_mbist.vec``
-     - pass, 57 s
-     - pass, 56 s
-     - 134 us
+     - pass, 50 s
+     - pass, 66 s
    * - ``scan_flush.vec``
-     - pass, 144 s
-     - pass, 135 s
-     - 21 us
-   * - ``scan_capture.vec``
      - pass, 106 s
-     - pass, 95 s
-     - 21 us
+     - pass, 108 s
+   * - ``scan_capture.vec``
+     - pass, 74 s
+     - pass, 64 s
 
-The MBIST bench failed at first at the slow corner because of its own
+On the four-lane chip of run signoff_03 the MBIST bench failed at first at the slow corner because of its own
 sampling, not because of the chip. It read each macro's ``A_DOUT`` at the first
 falling CLK edge after the read, which holds only without delays. At the slow
 corner the read data arrives 7.2 ns after the macro clock, which itself comes
@@ -537,8 +533,9 @@ These parts are not annotated:
   ``A_CLK``.
 * The wires from the chip ports to the pads (27 entries, 0.20 to 0.28 ns), since
   the bench drives the pads, and 884 wires to antenna diodes and bond pads,
-  which the timing netlist leaves out. OpenSTA reports 450 drivers without
-  parasitics, which are the clock tree's dummy loads and the pad nets.
+  which the timing netlist leaves out. OpenSTA reported 450 drivers without
+  parasitics on the four-lane chip, which are the clock tree's dummy loads and
+  the pad nets, and 571 on the two-lane chip, which were not listed.
 
 The kit's models have a resolution of 10 ps, and the script copies them with
 1 ps so that the wire delays keep their values.
@@ -572,3 +569,8 @@ global Metal2 density (3.4 points). The Activ and GatPoly fill is confined to
 the area outside every cell, 17% of the die, so a layout with less room
 between the pad ring and the core can stop the finish stage on its own density
 check.
+
+The main testbench and the five extra benches (four-state, scan, MBIST,
+tester and clock gating) each declare the chip's pins and instantiate
+``clary_bdm`` on their own, so about 40 lines are repeated in six files and a
+change of the chip's ports must be made in each of them.

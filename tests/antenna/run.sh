@@ -25,7 +25,10 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "missing deck $decks/antenna.drc"
 [ -f "$gds" ] || fail "missing layout $gds"
 name=$(basename "$gds" .gds)
-out=${BUILD:-build}/antenna/$name
+
+# klayout resolves a relative report path against the layout's folder
+gds=$(realpath "$gds")
+out=$(realpath -m "${BUILD:-build}/antenna/$name")
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot create $out"
 start=$(date +%s)
