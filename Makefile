@@ -97,7 +97,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 	$(call run_stage,5_2_route,openroad -no_init -exit flow/detail_route.tcl)
 
 $(STAMPS)/5_3_eco.sha: $(BUILD)/5_2_route.odb FORCE
-	$(call hash_inputs,flow/setup.tcl flow/routing.tcl flow/eco.tcl flow/eco_slews.tcl $(SDC_FILES) $<,)
+	$(call hash_inputs,flow/setup.tcl flow/routing.tcl flow/eco.tcl flow/eco_slews.tcl flow/antenna_pins.txt $(SDC_FILES) $<,)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 	$(call run_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)

@@ -379,6 +379,19 @@ should, on the eco_01 layout, whose SRAM inputs had no diodes (74 markers at 16
 gates, cumulative ratios of 242 to 253 against 200), and fails when the kit's
 deck no longer has the lines that the copy changes.
 
+On the two-lane chip of signoff_04 it found one gate over its ratio: the scan
+data input (SCD) of ``u_core.u_estimator.pair[14]_reg``, whose scan hop from a
+lane 0 flop reached a cumulative ratio of 201.3 at Metal3 (61.7 on Metal2 and
+137.2 on Metal3) with no diode joined, in two markers on each layer from Metal3
+up. The sign-off's antenna check and the kit's own deck passed the same layout.
+OpenROAD's repair cannot see such a gate, because the platform's rules give it
+a cumulative limit on Metal2 alone (``check_antennas`` reads 14,172 as the
+cumulative limit on Metal3). The ECO stage now puts a diode beside each gate
+listed in ``flow/antenna_pins.txt`` and reroutes its net. The script also
+failed to find its report when it was run with a relative build path, since
+KLayout writes the report relative to the layout's folder, and it now passes
+absolute paths.
+
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 

@@ -73,33 +73,55 @@ foreach name $macro_pins {
 # a diode beside every macro input, since the macro's abstract carries no antenna figures, and the kit's deck
 # counts the gates inside the macro against the wires outside it
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc add_diode {iterm name} {
+    global block diode_master
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 4000 : [$box yMax] + 4000}]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
 set index 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL"} {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lassign [$iterm getAvgXY] found x y
-        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 4000 : [$box yMax] + 4000}]
-        set diode [odb::dbInst_create $block $diode_master eco_macro_diode_$index]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
+        add_diode $iterm eco_macro_diode_$index
         incr index
     }
 }
 puts "$index macro inputs get a diode"
 
+# a diode beside each gate of flow/antenna_pins.txt, which the kit's deck read strictly flagged; the platform's
+# rules give OpenROAD a cumulative limit on Metal2 alone, so repair_antennas cannot see these
+set handle [open flow/antenna_pins.txt]
+set index 0
+foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set iterm [$block findITerm $line]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no connected pin $line in the database"
+    }
+    add_diode $iterm eco_antenna_diode_$index
+    incr index
+}
+close $handle
+puts "$index listed gates get a diode"
+
 # the buffers and diodes go onto the nearest row below or above the pin, and the legalizer makes room for them;
 # with the other cells locked it moved nothing, so every cell it moves has its nets rerouted
 set rows [$block getRows]
 foreach inst [$block getInsts] {
-    if {![string match eco_macro_* [$inst getName]]} {
+    if {![string match eco_macro_* [$inst getName]] && ![string match eco_antenna_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
