@@ -348,3 +348,15 @@ own records after the first full pass.
        Activ and GatPoly bars, a second Metal3 pattern in thin windows).
      - runs/fill_01.rst, the density table of the finish stage, the kit's
        DRC deck in the sign-off
+   * - 28
+     - On the two-lane chip the scan hop from a lane 0 flop to the scan data
+       input of ``u_core.u_estimator.pair[14]_reg`` reaches a cumulative
+       antenna ratio of 201.3 against 200 at Metal3, with no diode joined.
+       The router's check and the sign-off's antenna check read no
+       cumulative limit above Metal2 from the platform's rules and pass it.
+     - minor
+     - The ECO stage puts a diode beside each gate listed in
+       ``flow/antenna_pins.txt``, and the stricter antenna deck runs in
+       ``make signoff``.
+     - ``tests/antenna/run.sh`` in ``make signoff``, runs/signoff_04.rst,
+       runs/release_1_0.rst

@@ -92,11 +92,12 @@ whose nets reach Metal5 fails the frozen check, and Metal5 and Via4 then come
 out of the list with a reason. A fault in the configuration moves one cell by a
 site, which the frozen check must catch.
 
-The worked example (``make eco-example``, run eco_metal_01) sets the reset
-value of ``irq_enable[0]`` to 1 with two spare inverters, one ahead of the
-flop's D and one after its Q. Sign-off passed every check of the list, with 6
-nets rerouted and no cell added or moved, and DRC, LVS and the own antenna deck
-passed on the ECO's GDS. The bench's register run passed on
+The worked example (``make eco-example``) sets the reset value of
+``irq_enable[0]`` to 1 with two spare inverters, one ahead of the flop's D and
+one after its Q. On the two-lane chip (run eco_metal_02) sign-off passed every
+check of the list, with 5 nets rerouted and no cell added or moved. On the
+four-lane chip (run eco_metal_01) 6 nets were rerouted, and DRC, LVS and the
+own antenna deck also passed on the ECO's GDS. The bench's register run passed on
 the ECO netlist with cell models from the kit's Liberty. With the kit's Verilog
 models it cannot run, since Icarus does not read the bench and Verilator does
 not evaluate the kit's sequential primitives. A spare flop taken into function

@@ -112,9 +112,9 @@ for each group of ports. Each cell gives the margin, with the largest optimism
 that ``make check-model`` measured (model slack minus flat slack) in
 parentheses. A negative figure means that the model is pessimistic. The
 figures are from ``make views`` and ``make check-model`` on the final database
-of the two-lane chip of run signoff_04, and ``make check-model`` fails when a build exceeds a margin
+of the two-lane chip of run release_1_0, and ``make check-model`` fails when a build exceeds a margin
 or reads more than 0.5 ns less slack than flat timing.
-On the two-lane views it failed first at the hold of ``tdo`` at the fast
+On the two-lane views of signoff_04 it failed first at the hold of ``tdo`` at the fast
 corner (0.761 ns of optimism against the four-lane margin of 0.75 ns), so the
 three ``tdo`` hold margins were raised by 0.05 ns; every other group kept its
 four-lane margin.
@@ -275,7 +275,7 @@ constraints/clary_bdm_ports.tcl.
 
 The forwarded clock ``out_clk`` runs whenever ``in_clk`` runs, in reset, idle
 and test too, and its pad takes about 13.9 mW into 8 pF at 100 MHz (Clary-BDM
-power, run signoff_04). ``spi_miso`` is always driven, so a bus with more than
+power, run release_1_0). ``spi_miso`` is always driven, so a bus with more than
 one SPI slave needs an external buffer. ``tdo`` is not driven outside Shift-IR
 and Shift-DR. ``irq`` is active high and low while ``rst_n`` is low.
 

@@ -9,7 +9,8 @@ full-load and one-in-four windows each cover four slots of 6,656 cycles in
 steady state, and the idle window covers three slots after reset and the
 opening register reads. Standard-cell power leaves out the pads and the SRAM
 macros, which are listed on their own. The figures are from ``make power``
-(``tests/power/run.sh``) on the two-lane chip of run signoff_04.
+(``tests/power/run.sh``) in ``make signoff`` on the two-lane chip of run
+release_1_0. The build of signoff_04 gave the same figures to 0.001 mW.
 
 =====================  =========  ===========  ======  =====
 mW                     Full load  One in four  Idle    Limit
@@ -47,7 +48,7 @@ IR drop
 -------
 
 The static drop at full load was read by the sign-off command's ir check in run
-signoff_04, with VDD and VSS fed only at their five pads each.
+release_1_0 (and the same in signoff_04), with VDD and VSS fed only at their five pads each.
 
 ======  =========  ===========  ==============================================
 Rail    Drop, mV   Drop, %      Worst place

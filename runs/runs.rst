@@ -24,13 +24,19 @@ The area counts standard cells and macros (48.7% of the core placed, 51% routed)
 
 Two-lane runs:
 
-==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
-Run         Commit   Stage      WNS, ns  TNS, ns  Hold    Overflow  DRC     Area, um2        Record
-==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
-synth_02    e774e95  synthesis  n/a      n/a      n/a     n/a       n/a     507,217 (cells)  synth_02.rst
-route_02    c2169b6  routed     -0.601   -7.612   +0.028  0         0       1,274,847        route_02.rst
-signoff_04  2575174  sign-off   +0.031   0        +0.051  0         not run 1,276,610        README.md
-==========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+Run          Commit   Stage      WNS, ns  TNS, ns  Hold    Overflow  DRC     Area, um2        Record
+===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+synth_02     e774e95  synthesis  n/a      n/a      n/a     n/a       n/a     507,217 (cells)  synth_02.rst
+route_02     c2169b6  routed     -0.601   -7.612   +0.028  0         0       1,274,847        route_02.rst
+signoff_04   2575174  sign-off   +0.031   0        +0.051  0         0       1,276,610        signoff_04.rst
+release_1_0  59bd44f  sign-off   +0.123   0        +0.051  0         0       1,276,614        release_1_0.rst
+===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
-signoff_04 ran only part of the sign-off (the checks listed in the README) in the
-working build; runs/signoff.csv holds its figures.
+signoff_04 ran the sign-off in parts in the working build. release_1_0 is the
+release run from a clean checkout, and runs/signoff.csv holds its figures.
+
+Records of runs that are not flow runs: place_regions.rst (the unit fences),
+exceptions_01.rst (the exception table), fill_01.rst (fill density and fill
+timing), eco_metal_01.rst and eco_metal_02.rst (the metal-only ECO example on
+the four-lane and the two-lane chip).
