@@ -45,6 +45,7 @@ module bdm_lane #(
   logic               output_pass;
   logic               read_en;
   logic               read_buffer;
+  logic [19:0]        lane_gain;
   logic [READ_BITS-1:0] read_index;
   logic               last_read;
   logic [15:0]        word;
@@ -148,6 +149,17 @@ module bdm_lane #(
       read_buffer <= 1'b0;
     end else if (pass_start) begin
       read_buffer <= rd_buf;
+    end
+  end
+
+  // a copy of the soft gain beside the soft multipliers, because the estimator's gain crosses the die and
+  // its fan-out wires take most of the product cycle; the gain is loaded by the update before the output pass
+  // and holds until the next burst's update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_gain <= '0;
+    end else if (pass_start) begin
+      lane_gain <= soft_gain;
     end
   end
 
@@ -330,8 +342,8 @@ module bdm_lane #(
   // soft values, both axes of a symbol in one cycle, each as four partial products
   assign soft_operand[0] = output_pass ? z_re : 14'd0;
   assign soft_operand[1] = output_pass ? z_im : 14'd0;
-  assign gain_high = {1'b0, soft_gain[19:10]};
-  assign gain_low = {1'b0, soft_gain[9:0]};
+  assign gain_high = {1'b0, lane_gain[19:10]};
+  assign gain_low = {1'b0, lane_gain[9:0]};
 
   for (genvar a = 0; a < 2; a++) begin : g_soft
     logic signed [6:0]  operand_high;
