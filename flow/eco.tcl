@@ -42,12 +42,49 @@ global_route -start_incremental
 foreach corner {slow fast} {
     read_spef -corner $corner $build/objects/5_2_route_$corner.spef
 }
+# the reset trees below the rst_n pad and the reset synchronizer are built of single-drive buffers, whose slews
+# reached 1.5 ns with the fill and took 1.2 ns of the reset's bound in shift mode, which this session does not time;
+# each of their buffers with an output slew over 0.5 ns becomes a sg13g2_buf_4
+set reset_roots [get_pins {u_pad_rst_n/p2c u_core.u_reset_sync.*/Y u_core.u_reset_sync.*/Q}]
+set reset_buffers {}
+set frontier $reset_roots
+while {[llength $frontier]} {
+    set next {}
+    foreach pin $frontier {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match sg13g2_buf_* [get_property $cell ref_name]] && [get_full_name $cell] ni $reset_buffers} {
+                lappend reset_buffers [get_full_name $cell]
+                lappend next [get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+    }
+    set frontier $next
+}
+set resized 0
+foreach name $reset_buffers {
+    set cell [get_cells $name]
+    if {[get_property $cell ref_name] ne "sg13g2_buf_4" &&
+        [get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > 0.5} {
+        replace_cell $cell sg13g2_buf_4
+        incr resized
+    }
+}
+puts "[llength $reset_buffers] buffers in the reset trees, $resized of them resized to sg13g2_buf_4"
+
 # the soft outputs stay out of repair, as at global routing, because with both corners loaded the forwarded
 # clock's latency mixes them, and their delay cells are set by hand
 set soft_outputs [get_ports {out_soft[*] out_valid}]
 set_false_path -to $soft_outputs
+
+# single-drive gates on long nets are slowed most by the fill, and the rerouting below adds to their load after
+# repair (a sg13g2_nand3_1 into 600 um of lane 1 went from 0.146 to 0.185 pF and 2.5 ns of slew), so this
+# session's repair holds every slew to a tenth of the period
+set_max_transition 1.0 [current_design]
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# the margin covers what the edits below and the rerouting of their nets took from the repaired paths (0.4 ns on
+# lane 1's derotator products); pin swaps would reroute long nets for little gain
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 unset_path_exceptions -to $soft_outputs
 

@@ -2,15 +2,37 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 
-# routed parasitics for each corner, with the spread that sign-off applies to the nominal rules (capacitance
-# 1.12 and 0.88 times, resistance 1.02 and 0.98 times), for this session and for the repair of eco.tcl
+# routed parasitics for each corner as the sign-off extracts them (the kit's rules and cut resistances, capacitance
+# 1.12 and 0.88 times), for this session and for the repair of eco.tcl; the metal fill of the routed layout is
+# added as grounded metal, since the fill coupling took up to 0.5 ns of setup slack from the broadcast nets
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set block [ord::get_db_block]
+set fill_net [odb::dbNet_create $block clary_bdm_fill]
+$fill_net setSigType GROUND
+$fill_net setSpecial
+set fill_wire [odb::dbSWire_create $fill_net ROUTED]
+set handle [open $build/objects/5_2_fill_boxes.txt]
+gets $handle header
+if {$header ne "units_per_micron [$block getDbUnitsPerMicron]"} {
+    error "fill boxes in other units than the database: $header"
+}
+set fill_boxes 0
+while {[gets $handle line] >= 0} {
+    lassign $line name x1 y1 x2 y2
+    odb::dbSBox_create $fill_wire [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2 STRIPE
+    incr fill_boxes
+}
+close $handle
+puts "$fill_boxes fill boxes on the grounded net clary_bdm_fill"
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach {corner res_factor cap_factor} {slow 1.02 1.12 fast 0.98 0.88} {
-    adjust_rc -res_factor $res_factor -cc_factor $cap_factor -gndc_factor $cap_factor
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $build/objects/5_2_route_$corner.spef
-    adjust_rc -res_factor [expr {1.0 / $res_factor}] -cc_factor [expr {1.0 / $cap_factor}] \
-        -gndc_factor [expr {1.0 / $cap_factor}]
+    adjust_rc -res_factor 1.0 -cc_factor [expr {1.0 / $factor}] -gndc_factor [expr {1.0 / $factor}]
 }
 foreach corner {slow fast} {
     read_spef -corner $corner $build/objects/5_2_route_$corner.spef
