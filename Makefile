@@ -96,8 +96,14 @@ $(STAMPS)/5_2_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 	$(call run_stage,5_2_route,openroad -no_init -exit flow/detail_route.tcl)
 
-$(STAMPS)/5_3_eco.sha: $(BUILD)/5_2_route.odb FORCE
-	$(call hash_inputs,flow/setup.tcl flow/routing.tcl flow/eco.tcl flow/eco_slews.tcl flow/antenna_pins.txt $(SDC_FILES) $<,)
+$(STAMPS)/5_2_fill.sha: $(BUILD)/5_2_route.odb FORCE
+	$(call hash_inputs,flow/setup.tcl flow/route_fill.tcl flow/merge_gds.py flow/seal_fill.py flow/fill_shapes.py $<,$(PDK_ROOT) $(PLATFORM_DIR))
+
+$(BUILD)/objects/5_2_fill_boxes.txt: $(STAMPS)/5_2_fill.sha
+	$(call run_stage,5_2_fill,openroad -no_init -exit flow/route_fill.tcl)
+
+$(STAMPS)/5_3_eco.sha: $(BUILD)/5_2_route.odb $(BUILD)/objects/5_2_fill_boxes.txt FORCE
+	$(call hash_inputs,flow/setup.tcl flow/routing.tcl flow/eco.tcl flow/eco_slews.tcl flow/antenna_pins.txt $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/objects/5_2_fill_boxes.txt,)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 	$(call run_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
@@ -143,7 +149,7 @@ clean:
 	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v $(BUILD)/final $(BUILD)/views
 
 # continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test test-lanes4 xcheck scan mbist check-chip pinout power antenna signoff
+.PHONY: ci test test-lanes4 xcheck scan mbist check-chip pinout power antenna
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
@@ -212,14 +218,27 @@ port-timing: $(BUILD)/final/clary_bdm.gds views
 ci: test test-lanes4 xcheck mbist place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off of the finished chip and the project's own scripts on it; every step runs, and
-# the target fails if any of them failed
+# the whole sign-off of the finished chip and of the ECO copy, each with the project's own scripts on it; the
+# two run side by side, every step runs, and the target fails if any of them failed
 SIGNOFF_ARGS ?=
 FINAL := $(BUILD)/final/clary_bdm
 
-signoff: $(FINAL).gds views
+define run_steps
 	@failed=""; \
-	for step in "tests/scan/run.sh --db $(FINAL).odb" \
+	for step in $(1); do \
+	    echo "== $$step"; \
+	    $$step || failed="$$failed|$$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps: $$failed"; exit 1; fi; \
+	echo "every step of $@ ran and passed"
+endef
+
+.PHONY: signoff signoff-chip signoff-eco
+signoff: $(FINAL).gds views eco-example
+	$(MAKE) -j2 --output-sync=target signoff-chip signoff-eco
+
+signoff-chip:
+	$(call run_steps,"tests/scan/run.sh --db $(FINAL).odb" \
 	    "tests/xcheck/run.sh --netlist $(FINAL).v" \
 	    "tests/mbist/run.sh --netlist $(FINAL).v" \
 	    "tests/chip/run.sh --db $(FINAL).odb" \
@@ -228,18 +247,24 @@ signoff: $(FINAL).gds views
 	    "tests/antenna/run.sh --gds $(FINAL)_unfilled.gds" \
 	    "$(MAKE) macro-pins" \
 	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
+	    "tests/fill/run.sh --db $(FINAL).odb --gds $(FINAL).gds --out $(BUILD)/fill_timing --report $(SIGNOFF_OUT)/whole/report.json" \
 	    "python3 flow/ir_map.py --scale 1.25 $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png" \
-	    "python3 flow/exception_table.py --report $(SIGNOFF_OUT)/whole/report.json --work $(BUILD)/exceptions --out $(BUILD)/reports/exceptions.txt"; do \
-	    echo "== $$step"; \
-	    $$step || failed="$$failed|$$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed steps: $$failed"; exit 1; fi; \
-	echo "every step of make signoff ran and passed"
+	    "python3 flow/exception_table.py --report $(SIGNOFF_OUT)/whole/report.json --work $(BUILD)/exceptions --out $(BUILD)/reports/exceptions.txt")
+
+# the own scripts of the ECO copy write under its folder
+signoff-eco:
+	$(call run_steps,"env BUILD=$(ECO_EXAMPLE) tests/scan/run.sh --db $(ECO_EXAMPLE)/clary_bdm.odb" \
+	    "python3 flow/check_layers.py $(ECO_EXAMPLE)/clary_bdm.def --report $(ECO_EXAMPLE)/reports/check_layers.txt" \
+	    "env BUILD=$(ECO_EXAMPLE) tests/antenna/run.sh --gds $(ECO_EXAMPLE)/clary_bdm_unfilled.gds" \
+	    "$(MAKE) eco-example-bench" \
+	    "$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco $(SIGNOFF_ARGS)" \
+	    "tests/fill/run.sh --db $(ECO_EXAMPLE)/clary_bdm.odb --gds $(ECO_EXAMPLE)/clary_bdm.gds --out $(ECO_EXAMPLE)/fill_timing --report $(SIGNOFF_OUT)/eco/report.json")
 
 # metal-only ECO on the spare cells of the finished chip: eco/example_reset_value.tcl lists the edits, and its
 # RTL and bench patches go to a copy of the sources, whose synthesis the ECO's sign-off compares with the layout
 .PHONY: eco-example eco-example-bench eco-example-signoff
 ECO_EXAMPLE := $(BUILD)/eco_example
+ECO_SIGNOFF = signoff run signoff/clary_bdm_eco.toml -D base=$(BUILD)/final/clary_bdm.odb -D eco=$(ECO_EXAMPLE)
 ECO_EXAMPLE_PATCHES := eco/example_reset_value_rtl.patch eco/example_reset_value_tb.patch
 
 eco-example: $(ECO_EXAMPLE)/1_synth.v $(ECO_EXAMPLE)/clary_bdm.gds
@@ -271,5 +296,4 @@ eco-example-bench: eco-example
 	exit $$failed
 
 eco-example-signoff: eco-example
-	signoff run signoff/clary_bdm_eco.toml --only design,bench,frozen,equiv,rtl,structure,gatesim,faults \
-	    -D base=$(BUILD)/final/clary_bdm.odb -D eco=$(ECO_EXAMPLE) -j $(THREADS) --out $(SIGNOFF_OUT)/eco_example
+	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco $(SIGNOFF_ARGS)

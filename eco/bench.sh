@@ -29,7 +29,12 @@ done
 [ -n "$bench" ] || fail "no --bench"
 [ ${#tests[@]} -gt 0 ] || tests=(registers)
 
-for tool in verilator python3; do
+case "$models_from" in
+    kit) needed=(iverilog vvp) ;;
+    liberty) needed=(verilator python3) ;;
+    *) fail "unknown model set $models_from, give kit or liberty" ;;
+esac
+for tool in "${needed[@]}"; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -37,11 +42,11 @@ out=$(dirname "$netlist")/bench_$models_from
 mkdir -p "$out" || fail "cannot create $out"
 start=$(date +%s)
 
-# Icarus cannot read the bench's unpacked structs, so Verilator runs it. With the kit's Verilog models, the cells
-# get 0.1 ns on every flop output, as tests/mbist/run.sh has them, since zero-delay outputs let a flop behind
-# more clock buffers take its neighbour's new value. Verilator 5.046 leaves the kit's sequential UDPs at their
-# first value (a lone sg13g2_dfrbpq_1 keeps Q at 0), so that run fails. The Liberty models are those of
-# tests/power/run.sh.
+# Icarus runs the kit's Verilog models as they are, with 0.1 ns on every flop output as tests/mbist/run.sh has
+# them, since zero-delay outputs let a flop behind more clock buffers take its neighbour's new value. Verilator
+# 5.046 ignores $recrem, which drives the delayed reset of every resettable kit flop, so those flops stay in
+# reset, and with $recrem rewritten as $setuphold its registers run had not ended after 40 minutes. Verilator
+# runs the Liberty models of tests/power/run.sh.
 libs=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram_models=(
     "$libs/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"
@@ -53,13 +58,8 @@ case "$models_from" in
         [ -f "$cells" ] || fail "missing file $cells"
         sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' "$cells" > "$out/sg13g2_stdcell_delayed.v"
         grep -q 'buf #0.1 (Q, ' "$out/sg13g2_stdcell_delayed.v" || fail "no flop output found in $cells"
-
-        # Verilator takes the inout pad of an input pad cell for a driver of the top's input
-        sed -E '/^module sg13g2_IOPadIn /,/^endmodule/ s/^(\s*)inout(\s+)pad;/\1input\2pad;/' \
-            "$libs/sg13g2_io/verilog/sg13g2_io.v" > "$out/sg13g2_io_inputs.v"
-        grep -A8 '^module sg13g2_IOPadIn ' "$out/sg13g2_io_inputs.v" | grep -q 'input\s*pad;' \
-            || fail "no input pad cell found"
-        models=("$out/sg13g2_io_inputs.v" "$libs/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_stdcell_delayed.v")
+        models=("$libs/sg13g2_io/verilog/sg13g2_io.v" "$libs/sg13g2_stdcell/verilog/sg13g2_udp.v"
+            "$out/sg13g2_stdcell_delayed.v")
         ;;
     liberty)
         python3 tests/power/cells.py "$netlist" "$out/cells.v" \
@@ -68,21 +68,37 @@ case "$models_from" in
             || fail "no cell models, see $out/cells.log"
         models=("$out/cells.v")
         ;;
-    *) fail "unknown model set $models_from, give kit or liberty" ;;
 esac
 models+=("${sram_models[@]}" tests/power/bondpad_70x70.v)
 for file in "${models[@]}" "$netlist" "$bench"; do
     [ -f "$file" ] || fail "missing file $file"
 done
 
-# build, with -O0, which compiles several times faster while the runs stay short
-rm -f "$out/obj/bench"
-verilator --binary -j "${THREADS:-4}" --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-    --top-module clary_bdm_tb --Mdir "$out/obj" -o bench -CFLAGS -O0 "${models[@]}" "$netlist" "$bench" \
-    > "$out/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$out/obj/bench" ]; then
-    grep '%Error' "$out/build.log" | head -n 20
-    fail "no simulator, see $out/build.log"
+# build
+if [ "$models_from" = kit ]; then
+    rm -f "$out/bench.vvp"
+    iverilog -g2012 -DFUNCTIONAL -s clary_bdm_tb -o "$out/bench.vvp" "${models[@]}" "$netlist" "$bench" \
+        > "$out/build.log" 2>&1
+    if [ $? -ne 0 ] || [ ! -f "$out/bench.vvp" ] || grep -q ': error:' "$out/build.log"; then
+        grep -v 'sorry:' "$out/build.log" | head -n 20
+        fail "iverilog stopped, see $out/build.log"
+    fi
+    # older Icarus leaves the delayed nets of the timing checks undriven, so no kit flop would clock
+    if grep -q 'will not be driven' "$out/build.log"; then
+        fail "$(iverilog -V 2>&1 | head -n 1) cannot run the cell models, Icarus 13 or later is needed"
+    fi
+    simulator=(vvp -n "$out/bench.vvp")
+else
+    # -O0 compiles several times faster while the runs stay short
+    rm -f "$out/obj/bench"
+    verilator --binary -j "${THREADS:-4}" --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint \
+        -Wno-style --top-module clary_bdm_tb --Mdir "$out/obj" -o bench -CFLAGS -O0 "${models[@]}" "$netlist" \
+        "$bench" > "$out/build.log" 2>&1
+    if [ $? -ne 0 ] || [ ! -x "$out/obj/bench" ]; then
+        grep '%Error' "$out/build.log" | head -n 20
+        fail "no simulator, see $out/build.log"
+    fi
+    simulator=("$out/obj/bench")
 fi
 echo "build with the $models_from models $(( $(date +%s) - start )) s"
 
@@ -91,7 +107,7 @@ failed=0
 for test in "${tests[@]}"; do
     log=$out/$test.log
     step=$(date +%s)
-    timeout 3600 "$out/obj/bench" +test="$test" > "$log" 2>&1
+    timeout 3600 "${simulator[@]}" +test="$test" > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
     if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then

@@ -2,10 +2,13 @@ include = "signoff/clary_bdm.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/1_synth.v"
-odb = "build/final/clary_bdm.odb"
-gds = "build/final/clary_bdm.gds"
+odb = "$final/clary_bdm.odb"
+gds = "$final/clary_bdm.gds"
 
 [[mode]]
 name = "func"

@@ -26,8 +26,7 @@ name = "moved_cell"
 build = "openroad -no_init -exit eco/move_cell.tcl"
 fails = "frozen"
 
-# the rest follows signoff/clary_bdm.toml, without its hand-off views and gating bench, which the chip's own
-# sign-off judges
+# the rest follows signoff/clary_bdm.toml, without its hand-off views, which are written from the chip alone
 [[mode]]
 name = "func"
 sdc = ["constraints/clary_bdm_func.sdc"]
@@ -109,3 +108,10 @@ reason = "the TAP is reset asynchronously by trst_n and released while TCK is id
 [[timing.macro_pin]]
 name = ["u_pad_out_soft_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad"]
 reason = "each output pad drives the board's 8 pF, which the specification sets; its Liberty limits of 0.7 to 2.6 pF and 1.2 ns lie below any board load, while its delay tables reach 10 to 30 pF"
+
+# white-box bench of the unit clock gates, since a gate held open in idle shows at no port
+[[extra_bench]]
+top = "clary_bdm_gating_tb"
+files = ["tests/gating/clary_bdm_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
