@@ -381,6 +381,26 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.g_lane[0].u_lane.g_soft[1].product_ll[7]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.g_soft[1].product_ll[8]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.g_soft[1].product_ll[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[9]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.nco_phase[10]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.nco_phase[11]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.nco_phase[12]_reg/RESET_B}]\
@@ -795,6 +815,26 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.g_lane[1].u_lane.g_soft[1].product_ll[7]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.g_soft[1].product_ll[8]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.g_soft[1].product_ll[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[9]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.nco_phase[10]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.nco_phase[11]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.nco_phase[12]_reg/RESET_B}]\
@@ -3646,6 +3686,26 @@ set_false_path -hold\
            [get_pins {u_core.g_lane[0].u_lane.g_soft[1].product_ll[7]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.g_soft[1].product_ll[8]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.g_soft[1].product_ll[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_high[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[0].u_lane.gain_low[9]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.nco_phase[10]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.nco_phase[11]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.nco_phase[12]_reg/RESET_B}]\
@@ -4060,6 +4120,26 @@ set_false_path -hold\
            [get_pins {u_core.g_lane[1].u_lane.g_soft[1].product_ll[7]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.g_soft[1].product_ll[8]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.g_soft[1].product_ll[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_high[9]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[0]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[1]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[2]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[3]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[4]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[5]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[6]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[7]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[8]_reg/RESET_B}]\
+           [get_pins {u_core.g_lane[1].u_lane.gain_low[9]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.nco_phase[10]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.nco_phase[11]_reg/RESET_B}]\
            [get_pins {u_core.g_lane[1].u_lane.nco_phase[12]_reg/RESET_B}]\
