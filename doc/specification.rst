@@ -454,7 +454,10 @@ the second cycle after the address. Each lane selects its word from the DOUT
 registers of its banks' macros. The bank select is delayed by those two cycles.
 The buffer select is the buffer of the pass, which holds from the estimator's
 take of the buffer until after the last word of its output pass has left the
-lanes, so it needs no delay. A_MEN is low whenever a macro is neither read nor
+lanes, so it needs no delay. Each lane loads its own copy of the buffer select
+and of the soft gain at the start of every pass, because the estimator's
+registers lie about 400 um from the lanes' multipliers. Both hold through the
+output pass, so the copies are exact. A_MEN is low whenever a macro is neither read nor
 written, so no SRAM is enabled while the chip is idle.
 
 Each wrapper gates its macro's clock with A_MEN or A_BIST_MEN and drives A_CLK
@@ -796,6 +799,11 @@ ring::
     die side  1,565 + 2 x (60 + 180 + 140)  = 2,327 um, 5.41 mm2
     pad edge  2,327 - 2 x (180 + 140)       = 1,687 um between the corner cells
 
+The lanes' copies of the soft gain (42 flops more, release 1.1) raise the
+synthesized area to 510,850 um2 with 3,187 flops, so the floorplan stage now
+gives a core of 1,567.68 um by 1,568.70 um and a die of 2,331 um square,
+5.43 mm2.
+
 The specification's die area goal is 5.5 mm2, which leaves room for about 4%
 more routed cell area than the estimate. Each pad cell is 80 um wide. The east
 and west edges hold 18 pads, 1,440 um, at a pitch of about 90 um, and the north
@@ -907,7 +915,7 @@ Cells, whole chip       about 43,000 with two lanes (run synth_02), with the
                         specification's ceiling of 64,000
 Core                    about 1,565 um square at 52% utilization of the
                         routed chip
-Die                     about 2,327 um square, at most 5.5 mm2
+Die                     about 2,331 um square, at most 5.5 mm2
 Clock insertion         3.5 ns from the CLK pad, slow corner
 SRAM clock lead         0.66 ns ahead of the mean flop arrival as built,
                         with positive slack at every macro pin

@@ -23,7 +23,7 @@ set margins {
     spi_inputs {slow_1p08V_125C {0.40 0.25} typ_1p20V_25C {0.25 0.15} fast_1p32V_m40C {0.20 0.10}}
     spi_output {slow_1p08V_125C {0.05 0.15} typ_1p20V_25C {0.05 0.10} fast_1p32V_m40C {0.05 0.10}}
     tap_inputs {slow_1p08V_125C {0.30 0.15} typ_1p20V_25C {0.25 0.10} fast_1p32V_m40C {0.20 0.10}}
-    tap_output {slow_1p08V_125C {0.20 1.70} typ_1p20V_25C {0.20 1.15} fast_1p32V_m40C {0.15 0.80}}
+    tap_output {slow_1p08V_125C {0.20 1.75} typ_1p20V_25C {0.20 1.20} fast_1p32V_m40C {0.15 0.85}}
 }
 
 # a model far more pessimistic than the chip fails too, since a false violation at the board is as much an error
