@@ -337,8 +337,9 @@ own records after the first full pass.
      - The effect of the fill is measured on the worst setup and hold paths
        at the slow and fast corners with the fill shapes added to the
        extraction, and stated with its method. The sign-off itself does not
-       extract the fill.
-     - runs/fill_01.rst, ``flow/fill_timing.tcl``
+       extract the fill, in the GDS or in the database (runs/fill_02.rst).
+     - runs/fill_01.rst, runs/fill_02.rst, ``tests/fill/run.sh`` in
+       ``make signoff``
    * - 27
      - The fill left thin density margins: GatPoly 1.0 point above its
        minimum, Activ 2.9 and one Metal3 window 2.8.
@@ -360,3 +361,24 @@ own records after the first full pass.
        ``make signoff``.
      - ``tests/antenna/run.sh`` in ``make signoff``, runs/signoff_04.rst,
        runs/release_1_0.rst
+   * - 29
+     - With the metal fill as grounded metal, the estimator's soft-gain
+       broadcast into lane 0's soft multipliers, the ``func_hold`` fan-out
+       into the estimator and, in shift mode, the reset tree fall below zero
+       slack (-0.478 ns in func, from +0.028 ns without fill), though the
+       sign-off, which does not see the fill, passes them.
+     - serious
+     - Each lane keeps its own copy of the soft gain. The ECO stage repairs on
+       parasitics that include the fill of the routed layout, resizes the
+       slow reset-tree buffers and holds slews to 1.0 ns. Every endpoint of
+       every mode is timed with the fill in ``make signoff``.
+     - ``tests/fill/run.sh`` in ``make signoff``, runs/fill_02.rst,
+       runs/release_1_1.rst
+   * - 30
+     - The metal-only ECO example had no timing, electrical, antenna, grid,
+       IR, DRC or LVS run, and ``make signoff`` did not build it.
+     - minor
+     - ``make signoff`` builds the ECO copy from the finished chip and runs
+       its whole sign-off and the project's layout scripts on it, beside the
+       chip's.
+     - ``make signoff``, runs/eco_metal_03.rst, runs/release_1_1.rst

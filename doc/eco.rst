@@ -11,11 +11,20 @@ ECO stage
 
 ``make eco`` (stage 5_3_eco, ``flow/eco.tcl``) runs on the routed database
 before the finish stage, so ``make finish`` and ``make signoff`` always include
-it. It extracts the routed wires in a session of its own
-(``flow/eco_slews.tcl``) with the sign-off's spread of the corners, repairs
-slew, capacitance, setup (0.1 ns margin) and hold (0.05 ns margin) on those
-parasitics, with the soft outputs left out, buffers the SRAM inputs that it lists
-(``reports/eco_pins.txt``) and puts an antenna diode beside every SRAM input.
+it. Stage 5_2_fill (``flow/route_fill.tcl``) first draws the seal ring and fill
+on the routed layout and writes its metal fill as boxes. The ECO stage extracts
+the routed wires in a session of its own (``flow/eco_slews.tcl``) as the
+sign-off does (the kit's rules and cut resistances, capacitance 1.12 and 0.88
+times), with those boxes as grounded metal, so that its repair sees the fill's
+coupling. On those parasitics it resizes to ``sg13g2_buf_4`` every buffer of
+the reset trees (below the ``rst_n`` pad and the reset synchronizer) whose
+output slew exceeds 0.5 ns, since the reset's bound in shift mode is not timed
+in this session, and repairs slew, capacitance, setup (0.5 ns margin, no pin
+swaps) and hold (0.05 ns margin), with the soft outputs left out. The setup
+margin covers what the later edits and the rerouting of their nets take from
+the repaired paths (0.4 ns on one path in runs/fill_02.rst). It then buffers
+the SRAM inputs that it lists (``reports/eco_pins.txt``) and puts an antenna
+diode beside every SRAM input and every gate of ``flow/antenna_pins.txt``.
 The new cells go onto the nearest row, the legalizer makes room, and every net
 of a placed, moved or resized cell, and every net whose pins changed, is rerouted incrementally, after which the router,
 the antenna repair and the fill cells run as in the route stage. The stage
@@ -81,8 +90,13 @@ The change file calls these procedures:
      - pins whose slack the report gives before and after; called ahead of the
        edits
 
-The ECO's sign-off runs ``design``, ``bench``, ``frozen``, ``equiv``, ``rtl``,
-``structure``, ``gatesim`` and ``faults``. ``equiv`` compares the ECO netlist
+The ECO's sign-off runs every check of the chip's, with the chip's limits, apart
+from the hand-off views, which are written from the chip alone. ``make signoff``
+builds the example from the finished chip and runs that sign-off
+(``make eco-example-signoff`` alone), the register runs of
+``make eco-example-bench``, and the project's layout scripts on the copy: the
+scan shift, the signal layers, the strict antenna deck and the fill timing
+check. ``equiv`` compares the ECO netlist
 with the synthesis of the patched RTL, and ``rtl`` with the patched RTL itself.
 ``[frozen]`` keeps the ports, the clock tree, the placement, the cells and fill
 cells in their places (base layers), the pins, the pin order and the outline of
@@ -94,11 +108,12 @@ site, which the frozen check must catch.
 
 The worked example (``make eco-example``) sets the reset value of
 ``irq_enable[0]`` to 1 with two spare inverters, one ahead of the flop's D and
-one after its Q. On the two-lane chip (run eco_metal_02) sign-off passed every
-check of the list, with 5 nets rerouted and no cell added or moved. On the
-four-lane chip (run eco_metal_01) 6 nets were rerouted, and DRC, LVS and the
-own antenna deck also passed on the ECO's GDS. The bench's register run passed on
-the ECO netlist with cell models from the kit's Liberty. With the kit's Verilog
-models it cannot run, since Icarus does not read the bench and Verilator does
-not evaluate the kit's sequential primitives. A spare flop taken into function
+one after its Q. On the two-lane chip of release 1.1 (run eco_metal_03) 5 nets
+were rerouted and no cell was added or moved, and the whole sign-off of the copy
+and every layout script passed. The bench's register run passed on the ECO
+netlist with the kit's Verilog models under Icarus Verilog and with cell models
+from the kit's Liberty under Verilator. Verilator cannot run the kit's models,
+because it ignores the ``$recrem`` checks that drive the delayed reset of every
+resettable kit flop, which then stays in reset.
+A spare flop taken into function
 is on no scan chain, and neither the scan test nor the sign-off reports it.

@@ -405,17 +405,32 @@ over their 60% maximum, table written, no GDS). The earlier version of the
 script failed, as it should, on a layout with a large Metal5 plate added, on a
 layout without the ``clary_bdm`` cell and without the kit's KLayout setup.
 
-``flow/fill_timing.tcl`` measures the coupling of the metal fill on a finished
-build, since the flow's and the sign-off's extractions read the routed database,
-which has no fill. It adds the fill boxes of ``final/clary_bdm.gds`` to the
-final database as one grounded net, extracts it as the finish stage does, and
-times func in one-corner sessions, setup at the slow corner and hold at the fast
-corner, at the worst 100 endpoints of the flow's SPEF. Without fill boxes the
-same extraction reproduces the flow's SPEF exactly. In run fill_01, on the
-netlist of signoff_03 with the fill of fill_01, the fill raised the net
-capacitance by 15.0% in all (11.5% for the median net), the worst setup slack
-fell from +1.268 to +1.048 ns and the worst hold slack from +0.062 to
-+0.060 ns. The script failed, as it should, on a build whose GDS has no fill.
+``tests/fill/run.sh`` (in ``make signoff``, for the chip and for the ECO copy)
+times the finished chip with its metal fill. The fill lies in the GDS alone, and
+the sign-off cannot see it in the database either: its extraction gave the same
+SPEF, net for net, with the GDS fill written into the database as fill objects,
+with the platform's own fill, and with no fill (runs/fill_02.rst). The check
+reads the metal fill of the GDS (Metal1 to TopMetal2), extracts the database as
+the sign-off does, without the fill and with it as one grounded special net,
+with the kit's ``IHP_rcx_patterns.rules`` at nominal and the sign-off's cut
+resistances. The slow corner's SPEF scales the capacitance by 1.12 (maximum RC)
+and the fast corner's by 0.88 (minimum RC), the resistance is left as
+extracted, as in the sign-off. Every endpoint of func, shift and bist is then
+timed, setup and recovery at the slow corner and hold and removal at the fast
+corner, in a session for each mode, corner and SPEF. The check fails on an
+endpoint below zero with fill, on a fill layer without fill, on endpoint sets
+that differ between the two SPEFs, on a fill that adds no capacitance, on a
+session that stops and on a line that it cannot read. Given the sign-off's
+report, it also fails where its worst slack without fill differs from the
+sign-off's by more than 2 ps. It failed, as it should, on a GDS with its Metal3
+fill removed (no fill on Metal3), and on the rebuild of 577f45d, where the fill
+took func setup to -0.478 ns.
+
+Grounded fill bounds the load from above, since the fill floats in silicon and
+a floating square adds less than a grounded one, and the coupling that a
+floating shape passes from one signal net to another is not modelled. The ECO
+stage repairs on parasitics extracted the same way, with the fill that the
+finish stage's script draws on the routed layout (``flow/route_fill.tcl``).
 
 Tester vectors
 --------------
@@ -571,12 +586,10 @@ runs with SDF (scan shift, MBIST and the tester files) take the cells' and
 wires' delays but no timing check, since Icarus does not support them, so a
 setup or hold violation shows only where it changes a captured value.
 
-Neither the sign-off's timing nor the flow's sees the metal fill, because both
-extract the routed database. ``flow/fill_timing.tcl`` gives its effect on a
-finished build, but it grounds the fill, which floats in silicon, so its
-figures bound the added load from above and leave out the coupling that a
-floating fill shape passes between two signal nets. It is not run by
-``make signoff``. The thinnest fill density margins of fill_01 are GatPoly
+The sign-off's timing does not see the metal fill, in the GDS or in the
+database, and ``tests/fill/run.sh`` stands in for it with grounded fill, an
+upper bound on the load that leaves out the coupling through floating fill.
+The thinnest fill density margins of fill_01 are GatPoly
 (2.7 points above its minimum), the global Activ density (3.1 points) and the
 global Metal2 density (3.4 points). The Activ and GatPoly fill is confined to
 the area outside every cell, 17% of the die, so a layout with less room
