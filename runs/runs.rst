@@ -31,12 +31,19 @@ synth_02     e774e95  synthesis  n/a      n/a      n/a     n/a       n/a     507
 route_02     c2169b6  routed     -0.601   -7.612   +0.028  0         0       1,274,847        route_02.rst
 signoff_04   2575174  sign-off   +0.031   0        +0.051  0         0       1,276,610        signoff_04.rst
 release_1_0  59bd44f  sign-off   +0.123   0        +0.051  0         0       1,276,614        release_1_0.rst
+release_1_1  f3805c3  sign-off   +0.465   0        +0.028  0         0       1,283,177        release_1_1.rst
 ===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
-signoff_04 ran the sign-off in parts in the working build. release_1_0 is the
-release run from a clean checkout, and runs/signoff.csv holds its figures.
+signoff_04 ran the sign-off in parts in the working build. release_1_0 and
+release_1_1 are release runs from a clean checkout. runs/signoff.csv holds the
+figures of release 1.1, recorded from the working build of the same commit,
+whose products are identical. With the metal fill as grounded metal,
+release_1_1 has +0.153 ns of setup and +0.050 ns of hold slack
+(``tests/fill/run.sh``).
 
 Records of runs that are not flow runs: place_regions.rst (the unit fences),
 exceptions_01.rst (the exception table), fill_01.rst (fill density and fill
-timing), eco_metal_01.rst and eco_metal_02.rst (the metal-only ECO example on
-the four-lane and the two-lane chip).
+timing), fill_02.rst (the sign-off's extraction and the fill, the fill timing
+check and its fixes), eco_metal_01.rst, eco_metal_02.rst and eco_metal_03.rst
+(the metal-only ECO example on the four-lane chip, the two-lane chip and in
+``make signoff`` with its whole sign-off).
