@@ -96,8 +96,8 @@ builds the example from the finished chip and runs that sign-off
 (``make eco-example-signoff`` alone), the register runs of
 ``make eco-example-bench``, and the project's layout scripts on the copy: the
 scan shift, the signal layers, the strict antenna deck and the fill timing
-check. ``equiv`` compares the ECO netlist
-with the synthesis of the patched RTL, and ``rtl`` with the patched RTL itself.
+check. ``equiv`` compares the ECO netlist with the synthesis of the patched
+RTL, and ``rtl`` with the patched RTL itself.
 ``[frozen]`` keeps the ports, the clock tree, the placement, the cells and fill
 cells in their places (base layers), the pins, the pin order and the outline of
 the base database, and the layers Cont, Via4, Metal5 and the grid's top metals
@@ -114,6 +114,6 @@ and every layout script passed. The bench's register run passed on the ECO
 netlist with the kit's Verilog models under Icarus Verilog and with cell models
 from the kit's Liberty under Verilator. Verilator cannot run the kit's models,
 because it ignores the ``$recrem`` checks that drive the delayed reset of every
-resettable kit flop, which then stays in reset.
-A spare flop taken into function
-is on no scan chain, and neither the scan test nor the sign-off reports it.
+resettable kit flop, which then stays in reset. A spare flop taken into
+function is on no scan chain, and neither the scan test nor the sign-off
+reports it.

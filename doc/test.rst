@@ -246,7 +246,12 @@ most three simulations at a time. OpenSTA finds 571 drivers without parasitics i
 the SPEF of each corner when it writes the SDF, so their nets get no wire delay
 there (the drivers were not listed). Icarus reports one path of the ``tdo`` pad that it cannot match
 (``Unable to match ModPath c2p_en -> pad``), so that pad runs without delay.
-The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
+On the chip of release 1.1 (the working build of commit f3805c3, whose products
+equal those of run release_1_1), ``make sdf-sim`` wrote the tester files again
+and every run passed, without delays and with the SDF of both corners: 3,220
+compares in ``scan_flush.vec``, 3,034 in ``scan_capture.vec``, 16 chains of 190
+and 191 flops, and 9 Marches, in 484 s. OpenSTA found 561 drivers without
+parasitics in each corner's SPEF. The player failed, as it should, on a copy of ``tap_idcode.vec`` with one
 expected TDO bit inverted (``MISS tap line 20 expected 1 got 0``), on a copy of
 ``scan_capture.vec`` with one expected bit inverted (``miss chain 5 cycle 300:
 expected 0, got 1, u_core.u_regs.rd_data[10]_reg``), and with the slow SDF

@@ -126,14 +126,15 @@ example signed off in full in `make signoff` (runs/eco_metal_03.rst), the
 register runs of the ECO with the kit's Verilog models, narrowed and tabulated
 exceptions, fill margins, the fill timing check on every endpoint of every mode,
 committed hand-off views compared by the rebuilt check, tester files and SDF
-simulation at both corners (doc/test.rst, on release 1.0), the power note and
+simulation at both corners (doc/test.rst), the power note and
 IR map, integration notes with pad timing and model margins, the release run,
 and signoff/pending, which is empty.
 
 Open, and listed in the records: the sign-off does not see the metal fill, and
 the fill timing check grounds it, which bounds its load but leaves out the
 coupling between signal nets through floating fill; the tester files and the
-SDF simulations were not run on release 1.1; four mutants survive the main
+SDF simulations ran on the working build of the release commit, not in the
+release run; four mutants survive the main
 testbench, above both bars; the rtl check rests the lane multipliers' products
 on random cycles; the testbenches repeat the chip's pin list. The timing and
 physical netlists are build products with checksums in runs/release_1_1.rst,
@@ -162,11 +163,13 @@ floorplan check, the scan shift simulation and `signoff run --early` on the
 placed database. It takes about ten minutes on eight threads. `.ci/run` calls
 it.
 
-`make signoff` rebuilds the chip to GDS, ECO included, writes the hand-off
-views and runs the project's own scripts and the whole sign-off on the result.
-It fails if any step fails. In release_1_0 it took 74 minutes on eight threads
-from an empty build folder: 40 minutes for the flow and the views, 17 for the
-own scripts and 17 for the whole sign-off run.
+`make signoff` rebuilds the chip to GDS, ECO stage included, writes the
+hand-off views, builds the metal-only ECO example on a copy of the finished
+chip, and runs the project's own scripts and the whole sign-off on the chip and
+on the copy, side by side. It fails if any step fails. In release_1_1 it took
+101 minutes on eight threads from an empty build folder: 64 minutes for the
+flow and the views, 12 for the ECO copy and 37 for the two branches of own
+scripts and sign-off.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 
 | Target | Result |
