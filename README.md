@@ -167,7 +167,7 @@ it.
 hand-off views, builds the metal-only ECO example on a copy of the finished
 chip, and runs the project's own scripts and the whole sign-off on the chip and
 on the copy, side by side. It fails if any step fails. In release_1_1 it took
-101 minutes on eight threads from an empty build folder: 64 minutes for the
+101 minutes on eight threads from an empty build folder: 52 minutes for the
 flow and the views, 12 for the ECO copy and 37 for the two branches of own
 scripts and sign-off.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
