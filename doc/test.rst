@@ -256,7 +256,10 @@ expected TDO bit inverted (``MISS tap line 20 expected 1 got 0``), on a copy of
 ``scan_capture.vec`` with one expected bit inverted (``miss chain 5 cycle 300:
 expected 0, got 1, u_core.u_regs.rd_data[10]_reg``), and with the slow SDF
 altered to give one flop of chain 0 a clock-to-output delay of 41 ns (115
-misses in ``scan_flush.vec``).
+misses in ``scan_flush.vec``). On the build of the repeated release run of
+runs/release_1_1.rst (commit 809f59d on a freshly installed machine, the same
+checksums), ``make sdf-sim`` passed again with the same compare counts, in
+679 s for the SDF runs.
 
 
 Limits

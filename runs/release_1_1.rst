@@ -198,6 +198,48 @@ recorded (``make signoff SIGNOFF_ARGS=--record``, both sign-offs SIGNOFF PASS)
 and on which ``make sdf-sim`` ran (doc/test.rst). The committed views under
 views/ are those of this build.
 
+Repeat on a second machine
+--------------------------
+
+The release run was repeated on 2026-12-24 on a freshly installed machine of
+the same kind (15 cores, 47 GB, Debian 13), from a clean clone of commit
+809f59d beside the locked specification files with an empty build folder.
+809f59d differs from f3805c3 only in run records, the README and two
+documents, none of them an input of the build. The tools were signoff 1.6d,
+OpenROAD 26Q2 with OpenSTA 3.1.0, Yosys 0.69+post, KLayout 0.30.8, Icarus
+Verilog 13.0 and Verilator 5.046; the first release run did not record its
+tool versions. ``make signoff SIGNOFF_ARGS=--release THREADS=8`` ran from
+03:15 to 05:20, 125 minutes, and ended with exit status 0::
+
+    SIGNOFF PASS clary_bdm: 31 passed; not applicable: frozen, levels, faults
+    worst with fill  setup 0.1527 ns (func, u_core.u_writer.product_re[3]_reg/D), hold 0.0500 ns (func, u_core.u_writer.coarse_im[6]_reg/D)
+    FILL TIMING PASS
+    every step of signoff-chip ran and passed
+    SIGNOFF PASS clary_bdm_eco: 32 passed; not applicable: rebuilt, levels
+    worst with fill  setup 0.1527 ns (func, u_core.u_writer.product_re[3]_reg/D), hold 0.0500 ns (func, u_core.u_writer.coarse_im[6]_reg/D)
+    FILL TIMING PASS
+    every step of signoff-eco ran and passed
+
+Every own script printed the same verdicts and figures as in the first run
+(scan lengths, the cross-check, MBIST, the chip, layer, power and antenna
+checks, both ECO register runs, the exception table), and the record check of
+each sign-off passed against runs/signoff.csv. All six checksums of
+``build/views/clary_bdm.sha256`` equal those in the table above. Stage times
+were 30 s for synthesis, 17 s for the floorplan, scan and grid, 251 s for
+placement, 142 s for the tree, 62 s for global routing, 702 s for detailed
+routing, 730 s for the fill of the routed layout, 453 s for the ECO stage,
+772 s for the finish stage, 85 s for the views and 918 s for the ECO copy.
+
+On the build of this repeat, ``make sdf-sim THREADS=8`` then wrote the tester
+files and played them (12 minutes, exit status 0): without delays and with the
+SDF of the slow and of the fast corner, ``tap_idcode.vec`` (156 compares),
+``tap_mbist.vec`` (1,337), ``scan_flush.vec`` (3,220) and ``scan_capture.vec``
+(3,034) passed, and the scan bench (16 chains of 190 and 191 flops) and the
+MBIST bench (9 Marches, 8 with a fault) passed with both SDF files. OpenSTA
+found 561 drivers without parasitics in each corner's SPEF, and Icarus matched
+no SDF path for ``c2p_en -> pad`` of the ``tdo`` pad, as on the working build
+(doc/test.rst).
+
 Open after the release
 ----------------------
 
@@ -205,8 +247,9 @@ Open after the release
   (runs/fill_02.rst). The fill timing check grounds the fill, which bounds its
   load from above and leaves out the coupling between signal nets through
   floating fill.
-* The tester files and the SDF simulations ran on the working build of the
-  release commit, not within the release run.
+* The tester files and the SDF simulations are not a step of ``make
+  signoff``. They ran on the working build of the release commit and on the
+  build of the repeat above, after its release run.
 * Four mutants survive the main testbench (doc/verification.rst), above both
   bars.
 * The rtl check rests 284 of 10,389 compare points, the lane multipliers'

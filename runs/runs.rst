@@ -39,7 +39,10 @@ release_1_1 are release runs from a clean checkout. runs/signoff.csv holds the
 figures of release 1.1, recorded from the working build of the same commit,
 whose products are identical. With the metal fill as grounded metal,
 release_1_1 has +0.153 ns of setup and +0.050 ns of hold slack
-(``tests/fill/run.sh``).
+(``tests/fill/run.sh``). The release run of release_1_1 was repeated on a
+freshly installed machine from commit 809f59d, which adds only records to
+f3805c3: the same verdicts, figures and product checksums (release_1_1.rst,
+section Repeat on a second machine).
 
 Records of runs that are not flow runs: place_regions.rst (the unit fences),
 exceptions_01.rst (the exception table), fill_01.rst (fill density and fill

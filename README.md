@@ -20,7 +20,12 @@ with seal ring and fill, wrote the hand-off views, built the metal-only ECO
 example on a copy of the finished chip, and ran the project's own scripts and
 the whole sign-off on both. `signoff run signoff/clary_bdm.toml --release`
 ended SIGNOFF PASS for the chip, and `signoff run signoff/clary_bdm_eco.toml
---release` SIGNOFF PASS for the ECO copy. signoff/pending is empty.
+--release` SIGNOFF PASS for the ECO copy. signoff/pending is empty. The run
+was repeated on a freshly installed machine from a clean clone of commit
+809f59d (records only added to f3805c3): both sign-offs passed again, every own
+script gave the same figures, and the GDS, netlists and SPEF have the same
+checksums; the tester files and the SDF simulations of both corners passed on
+that build (runs/release_1_1.rst, section Repeat on a second machine).
 
 Release 1.1 adds to release 1.0:
 
@@ -133,8 +138,8 @@ and signoff/pending, which is empty.
 Open, and listed in the records: the sign-off does not see the metal fill, and
 the fill timing check grounds it, which bounds its load but leaves out the
 coupling between signal nets through floating fill; the tester files and the
-SDF simulations ran on the working build of the release commit, not in the
-release run; four mutants survive the main
+SDF simulations are not a step of `make signoff` (they ran on the working build
+and on the build of the repeated release run); four mutants survive the main
 testbench, above both bars; the rtl check rests the lane multipliers' products
 on random cycles; the testbenches repeat the chip's pin list. The timing and
 physical netlists are build products with checksums in runs/release_1_1.rst,
