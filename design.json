@@ -17,6 +17,10 @@
     "rtl/bdm_tap.sv",
     "rtl/bdm_mbist.sv",
     "rtl/bdm_core.sv",
+    "rtl/bdm_pad_mux.sv",
+    "rtl/bdm_bscan_in.sv",
+    "rtl/bdm_bscan_out.sv",
+    "rtl/bdm_boundary.sv",
     "rtl/clary_bdm.sv"
   ],
   "inc": [],

@@ -18,4 +18,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_pins u_core.u_tap.instr_mbist_reg/Q]
 set_case_analysis 0 [get_pins u_core.u_tap.instr_scan_reg/Q]
 
+# the output multiplexers pass the core's values, because only EXTEST and CLAMP set this decode, and the
+# testbench asserts that it stays low outside them
+set_case_analysis 0 [get_pins u_core.u_tap.bsr_drive_reg/Q]
+
 source [file join [file dirname [info script]] clary_bdm_ports.tcl]

@@ -14,4 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # hold test_mode low, because functional mode runs with scan and BIST deselected
 set_case_analysis 0 [get_ports test_mode]
 
+# the output multiplexers pass the core's values, because only EXTEST and CLAMP set this decode, and the
+# testbench asserts that it stays low outside them
+set_case_analysis 0 [get_pins u_core.u_tap.bsr_drive_reg/Q]
+
 source [file join [file dirname [info script]] clary_bdm_ports.tcl]

@@ -436,20 +436,27 @@ Test access port
 
 The TAP follows IEEE 1149.1 and runs on TCK. Its instruction register has 4
 bits, captures 0b0001 in Capture-IR, and is shifted least significant bit first.
-Test-Logic-Reset selects IDCODE. The part has no boundary-scan register, so
-EXTEST and SAMPLE/PRELOAD are not implemented.
+Test-Logic-Reset, reached by TMS or by ``trst_n``, selects IDCODE. The new
+instruction takes effect on the falling TCK edge in Update-IR.
 
-===========  ===========  ===========================  =====
-IR code      Instruction  Data register                Bits
-===========  ===========  ===========================  =====
-0b0001       IDCODE       device identification        32
-0b0010       SCAN         one bit, captures 0          1
-0b0011       MBIST        MBIST control and result     10
-0b1111       BYPASS       bypass, captures 0           1
-other        BYPASS       bypass, captures 0           1
-===========  ===========  ===========================  =====
+===========  ==============  ===========================  =====  ==================
+IR code      Instruction     Data register                Bits   Outputs driven by
+===========  ==============  ===========================  =====  ==================
+0b0001       IDCODE          device identification        32     core
+0b0010       SCAN            one bit, captures 0          1      core
+0b0011       MBIST           MBIST control and result     10     core
+0b0100       SAMPLE/PRELOAD  boundary scan                43     core
+0b0101       CLAMP           bypass, captures 0           1      update flops
+0b0110       EXTEST          boundary scan                43     update flops
+0b1111       BYPASS          bypass, captures 0           1      core
+other        BYPASS          bypass, captures 0           1      core
+===========  ==============  ===========================  =====  ==================
 
-The IDCODE register reads 0x1B0D1001: version 1 in bits 31:28, part number
+The all-zeros code is BYPASS, so a TDI held low through an instruction scan
+loads BYPASS. HIGHZ is not offered, because every system output pad is
+two-state and has no enable.
+
+The IDCODE register reads 0x2B0D1001: version 2 in bits 31:28, part number
 0xB0D1 in bits 27:12, manufacturer field 0 in bits 11:1, and 1 in bit 0.
 
 Scan is selected while ``test_mode`` is high and the instruction is SCAN, and
@@ -484,6 +491,63 @@ starts.
 
 ``tdo`` changes on the falling TCK edge and is driven only in Shift-IR and
 Shift-DR.
+
+Boundary-scan register
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every system signal pad has one boundary cell, 43 in all. The TAP's own pads
+(``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``) and the supply pads have none.
+
+* An input cell observes the pad's core-side signal. It has one capture and
+  shift flop, and the pad drives the core directly in every instruction. The
+  cells of ``in_clk`` and ``spi_sck`` observe the clock ahead of its tree.
+* An output cell has a capture and shift flop, an update flop and a
+  multiplexer in front of the pad. The multiplexer passes the core's value,
+  or the update flop's value while EXTEST or CLAMP is the current instruction.
+  The capture flop takes the core's value.
+
+Capture and shift act on the rising TCK edge in Capture-DR and Shift-DR. The
+update flops load on the falling TCK edge in Update-DR, so the pins change
+there. Only SAMPLE/PRELOAD and EXTEST capture, shift or update the register.
+The capture and shift flops and the update flops are cleared by ``trst_n``
+only, and Test-Logic-Reset leaves them as they are.
+
+The register runs around the pad ring from TDI to TDO. Bit 42 is next to TDI
+and bit 0 next to TDO, and the register is shifted bit 0 first, as the other
+data registers are.
+
+=====  =================  ======  =====  =====  ==================  ======  ======
+Bit    Port               Cell    Edge   Bit    Port                Cell    Edge
+=====  =================  ======  =====  =====  ==================  ======  ======
+42     ``rst_n``          input   south  20     ``spi_miso``        output  north
+41-34  ``in_q[0]`` to     input   west   19     ``test_mode``       input   north
+       ``in_q[7]``
+33     ``in_valid``       input   west   18     ``irq``             output  north
+32     ``in_clk``         clock   west   17-10  ``out_soft[7]`` to  output  east
+                                                ``out_soft[0]``
+31-24  ``in_i[0]`` to     input   west   9      ``out_clk``         output  east
+       ``in_i[7]``
+23     ``spi_sck``        clock   north  8      ``out_valid``       output  east
+22     ``spi_cs_n``       input   north  7-0    ``out_soft[15]`` to output  east
+                                                ``out_soft[8]``
+21     ``spi_mosi``       input   north
+=====  =================  ======  =====  =====  ==================  ======  ======
+
+In the ranges the bit number falls as the port index rises (``in_q[0]`` is bit
+41 and ``in_q[7]`` bit 34, ``out_soft[7]`` is bit 17 and ``out_soft[15]`` bit 7).
+The order is generated from one table, which also generates the BSDL
+description (``views/clary_bdm.bsdl``).
+
+While EXTEST or CLAMP is current, scan and BIST are deselected whatever
+``test_mode`` holds, and the core runs on whatever reaches its inputs. Its state
+after boundary test is undefined, so the host must pulse ``rst_n`` (section
+Resets) after leaving EXTEST or CLAMP and before the next burst. SAMPLE/PRELOAD
+does not disturb the function, and a burst runs bit-exact while it shifts.
+
+The kit's input pad has no pull-up, so an undriven ``tms``, ``tdi`` or ``trst_n``
+does not read as 1 as IEEE 1149.1 requires of the part. The board must pull
+``tms`` and ``tdi`` up and ``trst_n`` down, which holds the TAP in
+Test-Logic-Reset, with every output on the core, unless a tester drives it.
 
 
 Scan access
@@ -528,7 +592,8 @@ Resets
        First burst sample at edge 4 (section Sample input).
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, run = 0 and
-       ``tdo`` not driven, so scan and BIST are deselected. A March in progress
+       ``tdo`` not driven, so scan and BIST are deselected and every output
+       follows the core. Clears the boundary-scan register. A March in progress
        stops, and the functional logic is released from the hold-off.
      - CLK and SCK domains, including done and fail
      - Low for at least 100 ns. First rising TCK edge at least one TCK period
@@ -611,3 +676,11 @@ Where two requests meet on one register, buffer or port, the outcome is this:
      - Counted as an overrun only.
    * - ``test_mode`` changed while the instruction is IDCODE or BYPASS
      - No effect on the function.
+   * - ``test_mode`` high while the instruction is SAMPLE/PRELOAD, CLAMP or
+       EXTEST
+     - Scan and BIST stay deselected.
+   * - Burst while SAMPLE/PRELOAD captures and shifts
+     - No effect on the burst or the outputs.
+   * - Burst while EXTEST or CLAMP is current
+     - The outputs show the update flops, and the core's state is undefined
+       until the next ``rst_n`` pulse.

@@ -73,7 +73,10 @@ set unit_cells [dict create]
 set unit_flops [dict create]
 dict for {module stat} $modules {
     set path [split [lindex [split $module \$] end] .]
-    set unit [expr {[llength $path] > 2 ? [lindex $path 2] : [llength $path] > 1 ? "u_core" : "pads"}]
+    set unit [expr {[llength $path] > 2 ? [lindex $path 2] : [llength $path] > 1 ? [lindex $path 1] : "pads"}]
+    if {[lindex $path 1] eq "u_boundary"} {
+        set unit u_boundary
+    }
     dict for {type count} [dict get $stat num_cells_by_type] {
         if {[string match *\$* $type]} continue
         dict incr unit_cells $unit $count

@@ -20,7 +20,12 @@ module bdm_core #(
   input  logic        tdi,
   input  logic        trst_n,
   output logic        tdo,
-  output logic        tdo_en
+  output logic        tdo_en,
+  output logic        bsr_capture,
+  output logic        bsr_shift,
+  output logic        bsr_update,
+  output logic        bsr_drive,
+  input  logic        bsr_tdo
 );
 
   logic        rst_n_clk;
@@ -155,7 +160,12 @@ module bdm_core #(
     .bist_sel(bist_sel),
     .bist_run(bist_run),
     .bist_done(bist_done),
-    .bist_fail(bist_fail)
+    .bist_fail(bist_fail),
+    .bsr_capture(bsr_capture),
+    .bsr_shift(bsr_shift),
+    .bsr_update(bsr_update),
+    .bsr_drive(bsr_drive),
+    .bsr_tdo(bsr_tdo)
   );
 
   bdm_clock_gate u_cg_mbist (

@@ -10,7 +10,12 @@ module bdm_tap (
   output logic       bist_sel,
   output logic       bist_run,
   input  logic       bist_done,
-  input  logic [7:0] bist_fail
+  input  logic [7:0] bist_fail,
+  output logic       bsr_capture,
+  output logic       bsr_shift,
+  output logic       bsr_update,
+  output logic       bsr_drive,
+  input  logic       bsr_tdo
 );
 
   localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
@@ -33,7 +38,10 @@ module bdm_tap (
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b0011;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B0D1001;
+  localparam logic [3:0] IR_SAMPLE = 4'b0100;
+  localparam logic [3:0] IR_CLAMP = 4'b0101;
+  localparam logic [3:0] IR_EXTEST = 4'b0110;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2B0D1001;
 
   logic [3:0]  state;
   logic [3:0]  state_next;
@@ -41,6 +49,8 @@ module bdm_tap (
   logic        instr_idcode;
   logic        instr_scan;
   logic        instr_mbist;
+  logic        instr_boundary;
+  logic        instr_drive;
   logic [31:0] dr_shift;
   logic        done_sync;
 
@@ -92,19 +102,31 @@ module bdm_tap (
       instr_idcode <= 1'b1;
       instr_scan <= 1'b0;
       instr_mbist <= 1'b0;
+      instr_boundary <= 1'b0;
+      instr_drive <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       instr_idcode <= 1'b1;
       instr_scan <= 1'b0;
       instr_mbist <= 1'b0;
+      instr_boundary <= 1'b0;
+      instr_drive <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instr_idcode <= ir_shift == IR_IDCODE;
       instr_scan <= ir_shift == IR_SCAN;
       instr_mbist <= ir_shift == IR_MBIST;
+      instr_boundary <= ir_shift == IR_SAMPLE || ir_shift == IR_EXTEST;
+      instr_drive <= ir_shift == IR_CLAMP || ir_shift == IR_EXTEST;
     end
   end
 
   assign scan_sel = test_mode & instr_scan;
   assign bist_sel = test_mode & instr_mbist;
+
+  // boundary-scan register
+  assign bsr_capture = instr_boundary && state == CAPTURE_DR;
+  assign bsr_shift = instr_boundary && state == SHIFT_DR;
+  assign bsr_update = instr_boundary && state == UPDATE_DR;
+  assign bsr_drive = instr_drive;
 
   // data registers
   bdm_sync u_done_sync (
@@ -152,7 +174,13 @@ module bdm_tap (
       tdo <= 1'b0;
       tdo_en <= 1'b0;
     end else begin
-      tdo <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+      if (state == SHIFT_IR) begin
+        tdo <= ir_shift[0];
+      end else if (instr_boundary) begin
+        tdo <= bsr_tdo;
+      end else begin
+        tdo <= dr_shift[0];
+      end
       tdo_en <= state == SHIFT_IR || state == SHIFT_DR;
     end
   end

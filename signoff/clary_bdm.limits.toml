@@ -50,6 +50,28 @@ modes = ["func", "shift", "bist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.3]
 
+# boundary test, optional until the mode exists
+[[timing.clock]]
+name = "clk"
+modes = ["extest"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+optional = true
+
+[[timing.clock]]
+name = "sck"
+modes = ["extest"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+optional = true
+
+[[timing.clock]]
+name = "tck"
+modes = ["extest"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.3]
+optional = true
+
 [[timing.port]]
 name = ["in_i", "in_q", "in_valid"]
 modes = ["func", "bist", "shift"]
@@ -71,6 +93,21 @@ name = ["tms", "tdi", "tdo"]
 modes = ["func", "bist", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# boundary test: the boundary-scan register drives every system output on TCK; the system inputs are
+# asynchronous in this mode
+[[timing.port]]
+name = ["out_soft", "out_valid", "out_clk", "spi_miso", "irq"]
+modes = ["extest"]
+output_pct = [0.0, 40.0]
+optional = true
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["extest"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+optional = true
 
 [[timing.port]]
 name = "*"
