@@ -382,3 +382,97 @@ own records after the first full pass.
        its whole sign-off and the project's layout scripts on it, beside the
        chip's.
      - ``make signoff``, runs/eco_metal_03.rst, runs/release_1_1.rst
+
+
+Boundary-scan revision
+----------------------
+
+The revision that adds the boundary-scan register was reviewed before its
+implementation by reading the plan, the TAP, the pads, the constraints and the
+clock tree as built. The die area (about 5.45 mm2 against the goal of 5.5 mm2)
+and the cell count were worked through and fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - Mode ``extest`` gave the system data inputs 40% of the TCK period
+       against ``tck``. Each of them still reaches core registers on ``clk``
+       or ``sck``, and an ``in_i`` bit launched 40 ns after a TCK edge meets
+       the writer's 10 ns edge at about -30 ns. A crossing may carry only a
+       bound, a bound is at most 10 ns, and a clocked port keeps its hold
+       check, so the mode could not be constrained.
+     - serious
+     - In ``extest`` every system input is asynchronous, with no input delay,
+       a bound of one CLK period from the pin to every register that it
+       reaches and no hold check. The 40% of the TCK period stays on the 20
+       outputs and the TAP's pads.
+     - sign-off of mode ``extest`` (sdc, constrained and slack checks of
+       ``signoff run``), ``test=bscan`` (EXTEST captures a walking one and a
+       walking zero on every input)
+   * - 32
+     - Every capture into the boundary register was bounded as a crossing.
+       An ``spi_mosi`` bit already spends 16 ns of input delay outside the
+       chip, more than the 10 ns bound, and a bound needs its hold check cut,
+       which a clocked port keeps.
+     - serious
+     - The captures from the clocked data pads (``in_i``, ``in_q``,
+       ``in_valid``, ``spi_cs_n``, ``spi_mosi``) are timed against the clock
+       edges with setup and hold, with hold delay on the capture branch only,
+       and listed among the crossings. The captures of the core's outputs
+       and of the unclocked and clock pads keep a bound.
+     - sign-off slack in ``func``, ``shift`` and ``bist`` with those paths
+       timed, the crossing tables of signoff/clary_bdm.toml and of the
+       specification (section Clocks and modes)
+   * - 33
+     - The kit's input pad has no pull-up, so an undriven TMS or TDI does not
+       read as 1. With EXTEST at 0b0000, a floating TMS near 0 and a TDI held
+       low could load EXTEST during operation and take every output from the
+       core.
+     - serious
+     - EXTEST is 0b0110 and 0b0000 selects BYPASS. The specification states
+       the deviation from IEEE 1149.1, and the integration notes and the BSDL
+       description require board pull-ups on ``tms`` and ``tdi`` and a
+       pull-down on ``trst_n``.
+     - ``test=bscan`` (an all-zeros instruction gives BYPASS with the
+       outputs on the core, and ``trst_n`` held low through TMS and TDI
+       activity keeps them there)
+   * - 34
+     - The forwarded clock passes an output multiplexer like its data, and
+       the sign-off gives no credit for buffers shared between a clock and
+       its data through it, which takes about 0.12 ns of the soft outputs'
+       hold margin at the fast corner.
+     - minor
+     - The soft outputs' hold delay cells are sized again.
+     - output hold of every mode at the fast corner (``signoff run``)
+   * - 35
+     - From the falling TCK edge a boundary output has 10 ns, and a
+       ring-wide TCK tree, the soft outputs' delay cells and the pad would
+       leave about 0.5 ns.
+     - minor
+     - The multiplexer stands at the pad, after the delay cells.
+     - output setup of mode ``extest`` at the slow corner (``signoff run``)
+   * - 36
+     - The clock tree stage moves every load of the ``in_clk`` pad's net
+       behind the root buffer, which would put the boundary cell's observe
+       flop on the CLK trunk.
+     - minor
+     - The stage keeps that flop on the pad side of the root buffer.
+     - the clock tree record of run bscan_01, which lists the CLK sinks
+   * - 37
+     - The ECO stage repaired hold on the fast corner's extraction with the
+       metal fill as grounded metal. Fill only adds load and so flatters
+       hold. The repair aimed at 0.05 ns and the sign-off, which sees no
+       fill, read +0.028 ns on the scan hop from lane 0 into the wrapper of
+       SRAM 0_1.
+     - serious
+     - Hold is repaired on the fill-free fast extraction, as the sign-off
+       times it, and setup on the slow extraction with fill.
+     - the sign-off's hold slack at the fast corner beside the repair's
+       target in runs/release_1_2.rst

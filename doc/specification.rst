@@ -389,6 +389,10 @@ Test access                       ``bdm_tap`` (u_tap),            IEEE 1149.1 TA
                                   ``bdm_mbist`` (u_mbist)         BIST controller on CLK
 SRAM wrapper, eight copies        ``bdm_sram`` (u_sram_0_0 to     macro, register at its DOUT pins, BIST compare    125 each
                                   u_sram_3_1)
+Boundary scan                     ``bdm_boundary`` (u_boundary)   43 boundary cells between the pads and the core,  400
+                                  with ``bdm_bscan_in``,          on TCK
+                                  ``bdm_bscan_out``,
+                                  ``bdm_pad_mux``
 Chip top                          ``clary_bdm``, ``bdm_core``     pad cells, core, scan output multiplexer          500
                                   (u_core)
 ================================  ==============================  ================================================  =============
@@ -572,6 +576,16 @@ SCK and TCK are asynchronous to CLK. The crossings are these:
   synchronizers. Only the done bit crosses back, through two TCK flops, and the
   fail bits are held data qualified by it.
 * The scan selection is static during test and is set by case analysis.
+* The boundary cells of the clocked data pads (``in_i``, ``in_q`` and
+  ``in_valid`` on ``clk``, ``spi_cs_n`` and ``spi_mosi`` on ``sck``) capture into
+  TCK. These captures are timed against the clock edges with setup and hold,
+  because a clocked port keeps its hold check and ``spi_mosi`` already spends
+  16 ns of its budget outside the chip. The tightest pairs leave about 6 ns
+  from ``clk`` and 4 ns from ``sck``, and hold delay is added on the capture
+  branch only.
+* The captures of the core's outputs, of ``rst_n`` and ``test_mode``, and of
+  the clock pads ``in_clk`` and ``spi_sck`` into TCK are bounded to one CLK
+  period, with no hold check.
 * ``rst_n`` releases through ``bdm_reset_sync`` in the CLK domain.
 
 ``out_clk`` is driven from the ungated ``clk`` net on the east branch of the
@@ -586,7 +600,17 @@ Mode      Constraints         Case analysis                                     
 func      functional          ``test_mode`` = 0                                    100 MHz
 shift     scan shift          ``test_mode`` = 1, SCAN instruction selected         25 MHz
 bist      memory BIST         ``test_mode`` = 1, MBIST instruction selected        100 MHz
+extest    boundary test       EXTEST or CLAMP selected                             100 MHz
 ========  ==================  ===================================================  =======
+
+In ``func``, ``shift`` and ``bist`` the instruction decode holds the boundary
+multiplexers on the core's values, and in ``extest`` on the update flops. In
+``extest`` ``out_clk`` is no clock, because its pad carries an update flop's
+value. Every system input is asynchronous in that mode. It has no input delay,
+a bound of one CLK period from the pin to every register that it reaches, and
+no hold check. A board's drivers change in Update-DR, at least one and a half
+TCK periods before the next Capture-DR, so a capture cannot miss them. The 20
+outputs and the TAP's pads have 40% of the TCK period against ``tck``.
 
 The ``shift`` mode does not hold the scan enable constant. The tester switches
 ``in_valid``, which is the scan enable while scan is selected, between shift and
@@ -631,8 +655,9 @@ enable follows ``scan_en``.
 
 There are 16 chains of CLK-domain flops, stitched by location from west to
 east. Chain k enters on ``in_i[k]`` for k = 0 to 7 and on ``in_q[k-8]`` for k = 8
-to 15, and leaves on ``out_soft[k]``. The ``out_soft`` pad input is the chain
-output while scan is selected and the functional output otherwise. In RTL the
+to 15, and leaves on ``out_soft[k]``. The core's ``out_soft`` output, which
+the boundary multiplexer passes to the pad outside EXTEST and CLAMP, is the
+chain output while scan is selected and the functional output otherwise. In RTL the
 core drives the chain outputs as zero, and the flow's stitch step connects the
 chain ends. The tester holds ``rst_n`` high while shifting.
 
@@ -641,20 +666,54 @@ counter, command and data shift registers, MISO shift register, the started
 and discard flags, the toggles and held address and data, and the acknowledge
 synchronizer) and the TCK-domain flops of ``bdm_tap`` (controller state,
 instruction register and decode, data shift register, run bit, done
-synchronizer, TDO and its enable). The SRAM macros are tested by memory BIST.
+synchronizer, TDO and its enable) and the 63 flops of the boundary-scan
+register. The SRAM macros are tested by memory BIST.
 
 Test access port
 ~~~~~~~~~~~~~~~~
 
 The TAP implements the IEEE 1149.1 controller with the instructions BYPASS,
-IDCODE, SCAN and MBIST. The part has no boundary-scan register, so EXTEST and
-SAMPLE/PRELOAD are not implemented. The codes and data registers are given in
-the interface specification (Clary-BDM interface, section Test access port).
+IDCODE, SAMPLE/PRELOAD, EXTEST and CLAMP, and the private instructions SCAN and
+MBIST. HIGHZ is not offered, because every output pad is two-state. The codes
+and data registers are given in the interface specification (Clary-BDM
+interface, section Test access port). The IDCODE version is 2, since the part's
+test function changed with the boundary-scan register.
 The MBIST controller is the only embedded instrument. Following *DFT for
 Advanced Nodes & Chiplets*, section "IJTAG — IEEE 1687 Instrument Networks",
 an instrument is reached through the TAP by its own data register segment. With
 a single instrument no segment insertion bit is needed, so the MBIST register
 is selected directly by its instruction.
+
+Boundary scan
+~~~~~~~~~~~~~
+
+The boundary-scan register has one cell for each of the 43 system signal pads
+and sits at the chip top, in ``bdm_boundary`` (u_boundary), between the pads and
+the core. The 23 input cells are observe-only. Each has one flop on the pad's
+core-side signal, and the pad still drives the core directly, so a functional
+input gains a load and no gate. The cells of ``in_clk`` and ``spi_sck`` observe
+the pad's output ahead of the clock tree's root buffer. Each of the 20 output
+cells has a capture flop, an update flop and a multiplexer (``bdm_pad_mux``, one
+kit cell) in front of the pad. The multiplexer takes the update flop while
+EXTEST or CLAMP is current. The boundary flops are TCK-domain flops like the
+TAP's and are on no CLK scan chain. The cell order and bit numbers are given
+in the interface specification (Clary-BDM interface, section Boundary-scan
+register). They come from one table, ``rtl/boundary_cells.csv``, from which
+``flow/boundary.py`` generates ``rtl/bdm_boundary.sv`` and the BSDL description
+``views/clary_bdm.bsdl``.
+
+While EXTEST or CLAMP is current the TAP's one-hot decode selects neither scan
+nor BIST, whatever ``test_mode`` holds, and the core runs on whatever reaches its
+inputs. The host pulses ``rst_n`` after boundary test and before the next burst.
+SAMPLE/PRELOAD only adds a load to each input and captures the core's outputs,
+so a burst stays bit-exact while it shifts.
+
+The kit's input pad has no pull-up, so an undriven TMS, TDI or TRST* does not
+read as 1, as IEEE 1149.1 requires of the part itself. This is a deviation from
+the standard. The board must pull ``tms`` and ``tdi`` up and ``trst_n`` down, and
+the pull-down holds the TAP in Test-Logic-Reset, with the outputs on the core,
+unless a tester drives it. The all-zeros instruction is BYPASS, so a TDI held
+low cannot load EXTEST.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -733,6 +792,12 @@ Pad ports are timed against the clock at the pin.
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
      - 40% of the period each way
+   * - every system output, in ``extest``
+     - ``tck``
+     - 40% of the period, output delay 40 ns
+   * - every system input, in ``extest``
+     - none
+     - maximum delay of one CLK period, 10 ns, to every register
    * - ``rst_n``, ``trst_n``, ``test_mode``, ``irq``
      - none
      - maximum delay of one CLK period, 10 ns
@@ -771,6 +836,18 @@ TDO
   TDO changes on the falling TCK edge, as IEEE 1149.1 requires, and has
   50 - 40 - 0.3 = 9.7 ns for the path to the host's rising edge.
 
+Boundary outputs
+  In ``extest`` an update flop changes on the falling TCK edge and the host
+  samples 40 ns before the next rising edge, which leaves 10 - 0.3 = 9.7 ns
+  for the TCK tree, the update flop, the multiplexer and the pad. The
+  multiplexer therefore stands at the pad, after the soft outputs' hold delay
+  cells, so that the path holds no delay cell. In the other modes each output
+  path gains the multiplexer, about 0.15 ns, against more than 2.4 ns of
+  output slack. ``out_clk`` passes the same multiplexer as its data, but the
+  sign-off gives no credit for buffers shared between a clock and its data
+  through an output multiplexer. That takes about 0.12 ns of the soft outputs'
+  hold margin at the fast corner, so their delay cells are sized again.
+
 
 Floorplan
 ---------
@@ -804,6 +881,10 @@ synthesized area to 510,850 um2 with 3,187 flops, so the floorplan stage now
 gives a core of 1,567.68 um by 1,568.70 um and a die of 2,331 um square,
 5.43 mm2.
 
+The boundary cells add about 130 flops and multiplexers and about 6,000 um2,
+0.5% of the core's cells and macros, so the core grows by about 4 um a side and
+the die to about 2,335 um square, 5.45 mm2.
+
 The specification's die area goal is 5.5 mm2, which leaves room for about 4%
 more routed cell area than the estimate. Each pad cell is 80 um wide. The east
 and west edges hold 18 pads, 1,440 um, at a pitch of about 90 um, and the north
@@ -825,7 +906,11 @@ distance from both lanes. The writer and the input registers fill a band along
 the west edge, and the packer and the output registers a band along the east
 edge. The SPI logic is in the north-west corner and the TAP in the south-west
 corner. Placement regions hold each unit in its area, and soft blockages keep
-the channels between macros free of logic.
+the channels between macros free of logic. Each boundary cell is placed beside
+its pad, in a narrow region along the core edge, and its multiplexer next to
+the pad input. The register's two long TCK wires across the core, from the
+north-west group to the east edge and from the east edge back to the TAP, are
+buffered by repair.
 
 
 Spare cells
@@ -883,7 +968,9 @@ tapped so that the macro clocks lead the flops, by 0.66 ns as built. The inserti
 delay from the CLK pad is at most 3.5 ns at the slow corner, to the west input
 registers and the east output registers alike. ``out_clk`` is taken from the
 east branch ahead of the packer's gate. At least 90% of all flops sit behind
-clock gates.
+clock gates. The boundary cell of ``in_clk`` observes the pad's net ahead of the
+root buffer, so it is no sink of the CLK tree. The TCK tree reaches the whole
+pad ring, from the TAP in the south-west corner to the 43 boundary cells.
 
 
 Power
