@@ -533,8 +533,9 @@ Bit    Port               Cell    Edge   Bit    Port                Cell    Edge
 21     ``spi_mosi``       input   north
 =====  =================  ======  =====  =====  ==================  ======  ======
 
-In the ranges the bit number falls as the port index rises (``in_q[0]`` is bit
-41 and ``in_q[7]`` bit 34, ``out_soft[7]`` is bit 17 and ``out_soft[15]`` bit 7).
+Each range runs in the order of the table (``in_q[0]`` is bit 41 and ``in_q[7]``
+bit 34, ``out_soft[7]`` is bit 17 and ``out_soft[0]`` bit 10, ``out_soft[15]`` is
+bit 7 and ``out_soft[8]`` bit 0), which follows the pads around the ring.
 The order is generated from one table, which also generates the BSDL
 description (``views/clary_bdm.bsdl``).
 

@@ -72,7 +72,7 @@ def place(name):
 lines = ["worst setup and hold path of each mode in %s, places of the start and end cells in um (die %.0f x %.0f um)"
          % (args.signoff, die[0], die[1]), "",
          "%-5s %-5s %-16s %9s  %-44s %-11s %-56s %s" % ("mode", "check", "corner", "slack", "start", "at", "end", "at")]
-for mode in ("func", "shift", "bist"):
+for mode in ("func", "shift", "bist", "extest"):
     for check in ("setup", "hold"):
         worst = None
         folder = os.path.join(args.signoff, "timing", mode)

@@ -25,7 +25,7 @@ module clary_bdm_tb #(
   localparam real SCK_HALF_NS = 20.0;
   localparam real SPI_GAP_NS = 40.0;
   localparam real TCK_HALF_NS = 50.0;
-  localparam logic [31:0] IDCODE = 32'h1B0D1001;
+  localparam logic [31:0] IDCODE = 32'h2B0D1001;
 
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CONTROL = 7'h01;
@@ -46,6 +46,9 @@ module clary_bdm_tb #(
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b0011;
+  localparam logic [3:0] IR_SAMPLE = 4'b0100;
+  localparam logic [3:0] IR_CLAMP = 4'b0101;
+  localparam logic [3:0] IR_EXTEST = 4'b0110;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
 
   localparam int EXACT = 0;
@@ -642,6 +645,212 @@ module clary_bdm_tb #(
   always @(tdo)
     if (checks_on && trst_n && tck !== 1'b0)
       fail("tdo changed while tck was high");
+
+  // boundary-scan register, bit 42 next to tdi and bit 0 next to tdo
+  localparam int BOUNDARY_BITS = 43;
+  localparam logic [42:0] OUTPUT_CELLS = 43'h0000017FFFF;
+  localparam logic [42:0] INPUT_CELLS = ~OUTPUT_CELLS;
+  localparam int CELL_RST_N = 42;
+  localparam int CELL_IN_VALID = 33;
+  localparam int CELL_IN_CLK = 32;
+  localparam int CELL_SPI_SCK = 23;
+  localparam int CELL_SPI_CS_N = 22;
+  localparam int CELL_SPI_MOSI = 21;
+  localparam int CELL_SPI_MISO = 20;
+  localparam int CELL_TEST_MODE = 19;
+  localparam int CELL_IRQ = 18;
+  localparam int CELL_OUT_CLK = 9;
+  localparam int CELL_OUT_VALID = 8;
+
+  function automatic int cell_in_q(input int k);
+    return 41 - k;
+  endfunction
+
+  function automatic int cell_in_i(input int k);
+    return 31 - k;
+  endfunction
+
+  // out_soft[7:0] at bits 17 to 10, out_soft[15:8] at bits 7 to 0
+  function automatic int cell_out_soft(input int k);
+    return (k < 8) ? 10 + k : k - 8;
+  endfunction
+
+  function automatic logic [42:0] input_cells();
+    logic [42:0] cells;
+    cells = '0;
+    cells[CELL_RST_N] = rst_n;
+    for (int k = 0; k < 8; k++) begin
+      cells[cell_in_q(k)] = in_q[k];
+      cells[cell_in_i(k)] = in_i[k];
+    end
+    cells[CELL_IN_VALID] = in_valid;
+    cells[CELL_IN_CLK] = in_clk;
+    cells[CELL_SPI_SCK] = spi_sck;
+    cells[CELL_SPI_CS_N] = spi_cs_n;
+    cells[CELL_SPI_MOSI] = spi_mosi;
+    cells[CELL_TEST_MODE] = test_mode;
+    return cells;
+  endfunction
+
+  function automatic logic [42:0] output_cells();
+    logic [42:0] cells;
+    cells = '0;
+    for (int k = 0; k < 16; k++)
+      cells[cell_out_soft(k)] = out_soft[k];
+    cells[CELL_SPI_MISO] = spi_miso;
+    cells[CELL_IRQ] = irq;
+    cells[CELL_OUT_CLK] = out_clk;
+    cells[CELL_OUT_VALID] = out_valid;
+    return cells;
+  endfunction
+
+  function automatic logic [15:0] soft_from_cells(input logic [42:0] cells);
+    logic [15:0] word;
+    for (int k = 0; k < 16; k++)
+      word[k] = cells[cell_out_soft(k)];
+    return word;
+  endfunction
+
+  // every input pin but in_clk, whose level the capture edge picks
+  task automatic drive_input_cells(input logic [42:0] cells);
+    for (int k = 0; k < 8; k++) begin
+      in_q[k] = cells[cell_in_q(k)];
+      in_i[k] = cells[cell_in_i(k)];
+    end
+    in_valid = cells[CELL_IN_VALID];
+    spi_cs_n = cells[CELL_SPI_CS_N];
+    spi_sck = cells[CELL_SPI_SCK];
+    spi_mosi = cells[CELL_SPI_MOSI];
+    test_mode = cells[CELL_TEST_MODE];
+    rst_n = cells[CELL_RST_N];
+  endtask
+
+  task automatic check_cells(input string what, input logic [42:0] got, input logic [42:0] expected,
+                             input logic [42:0] mask);
+    for (int b = 0; b < BOUNDARY_BITS; b++)
+      if (mask[b] && got[b] !== expected[b])
+        fail($sformatf("%s: boundary bit %0d is %b, expected %b", what, b, got[b], expected[b]));
+  endtask
+
+  logic [42:0] capture_pins = '0;
+  int capture_cycle = 0;
+  logic [42:0] update_before = '0;
+  logic [42:0] update_after = '0;
+  realtime update_fall_at = -1.0;
+  bit pins_held = 1'b0;
+
+  // while the update flops drive them, the pins may move only on a falling tck edge in an update state
+  always @(out_soft or out_valid or out_clk or spi_miso or irq)
+    if (pins_held && $realtime != update_fall_at)
+      fail("output pins moved while the boundary-scan register held them");
+
+  // Update-IR or Update-DR, with the pins read just before and just after the falling edge
+  task automatic tap_update_step();
+    tms = 1'b1;
+    tdi = 1'b0;
+    #(TCK_HALF_NS);
+    tck = 1'b1;
+    #(TCK_HALF_NS - 1.0);
+    update_before = output_cells();
+    #(1.0);
+    update_fall_at = $realtime;
+    tck = 1'b0;
+    #(1.0);
+    update_after = output_cells();
+  endtask
+
+  task automatic tap_load_update(input logic [3:0] code);
+    logic [3:0] captured;
+    bit unused;
+    bit out_bit;
+    tap_begin();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int b = 0; b < 4; b++) begin
+      tap_step(b == 3, code[b], out_bit);
+      captured[b] = out_bit;
+    end
+    tap_update_step();
+    tap_step(1'b0, 1'b0, unused);
+    check_equal("IR capture", captured, 4'b0001);
+  endtask
+
+  // The capture edge comes a quarter period into the in_clk phase given, so in_clk and out_clk hold a
+  // known level. With on_miso it also waits for spi_miso high, which lasts one SCK period.
+  task automatic boundary_dr(input logic [42:0] data, input bit clock_level, input bit on_miso,
+                             output logic [42:0] captured);
+    bit unused;
+    bit out_bit;
+    realtime limit;
+    tap_begin();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    tms = 1'b0;
+    tdi = 1'b0;
+    #(TCK_HALF_NS);
+    if (on_miso) begin
+      limit = $realtime + 3000.0;
+      while (spi_miso !== 1'b1 && $realtime < limit)
+        #(1.0);
+      if (spi_miso !== 1'b1)
+        fail("spi_miso never rose for the capture");
+    end
+    if (clock_level)
+      @(posedge in_clk);
+    else
+      @(negedge in_clk);
+    #(period_ns * 0.25);
+    capture_pins = input_cells() | output_cells();
+    capture_cycle = cycle;
+    tck = 1'b1;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
+
+    for (int b = 0; b < BOUNDARY_BITS; b++) begin
+      tap_step(b == BOUNDARY_BITS - 1, data[b], out_bit);
+      captured[b] = out_bit;
+    end
+    tap_update_step();
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // a pattern comes out after exactly the register's 43 bits
+  task automatic tap_check_boundary_length();
+    logic [63:0] pattern;
+    logic [63:0] captured;
+    pattern = {32'($urandom), 32'($urandom)};
+    tap_dr(64, pattern, captured);
+    check_equal("bits shifted through the boundary-scan register", 32'(captured[63:BOUNDARY_BITS]),
+                32'(pattern[63 - BOUNDARY_BITS:0]));
+  endtask
+
+  // static outputs at the core's values, and out_clk following in_clk
+  task automatic check_core_pins(input string what, input logic [42:0] core, input int cycles);
+    logic [42:0] mask;
+    mask = OUTPUT_CELLS;
+    mask[CELL_OUT_CLK] = 1'b0;
+    for (int n = 0; n < cycles; n++) begin
+      @(posedge in_clk);
+      #(period_ns * 0.25);
+      check_cells(what, output_cells(), core, mask);
+      if (out_clk !== 1'b1)
+        fail($sformatf("%s: out_clk low with in_clk high", what));
+      @(negedge in_clk);
+      #(period_ns * 0.25);
+      if (out_clk !== 1'b0)
+        fail($sformatf("%s: out_clk high with in_clk low", what));
+    end
+  endtask
+
+  // the update flops held out_clk, so its edge count restarts from in_clk's
+  task automatic resume_checks();
+    next_drive();
+    out_clk_edges = in_clk_edges;
+    checks_on = 1'b1;
+  endtask
 
   // resets
   int rst_rise_cycle = 0;
@@ -1466,6 +1675,13 @@ module clary_bdm_tb #(
     spi_check(REG_OVERRUN_COUNT, 16'h0000);
   endtask
 
+  // any instruction but CLAMP and EXTEST, which take the outputs off the core
+  function automatic logic [3:0] random_core_code();
+    logic [3:0] code;
+    code = 4'($urandom_range(0, 13));
+    return (code >= IR_CLAMP) ? code + 4'd2 : code;
+  endfunction
+
   // random register, burst and TAP traffic until the given cycle
   task automatic random_traffic(input int stop_cycle, input bit keep_tap);
     logic [15:0] data;
@@ -1489,7 +1705,7 @@ module clary_bdm_tb #(
       end
       begin
         while (!keep_tap && $realtime + 4000.0 < edge_time(stop_cycle)) begin
-          tap_load(4'($urandom));
+          tap_load(random_core_code());
           tap_dr($urandom_range(1, 40), {32'($urandom), 32'($urandom)}, captured);
         end
       end
@@ -1698,7 +1914,10 @@ module clary_bdm_tb #(
     tap_load(IR_BYPASS);
     tap_check_bypass("BYPASS");
     for (int code = 0; code < 16; code++)
-      if (code != IR_IDCODE && code != IR_MBIST) begin
+      if (code == IR_SAMPLE) begin
+        tap_load(4'(code));
+        tap_check_boundary_length();
+      end else if (code != IR_IDCODE && code != IR_MBIST && code != IR_CLAMP && code != IR_EXTEST) begin
         tap_load(4'(code));
         tap_check_bypass($sformatf("instruction %b", 4'(code)));
       end
@@ -1809,6 +2028,454 @@ module clary_bdm_tb #(
     end
   endtask
 
+  // boundary scan through the TAP: registers, SAMPLE, PRELOAD and EXTEST, CLAMP and the resets
+  task automatic test_bscan();
+    int burst;
+    int outputs [20];
+    int inputs [23];
+    int count;
+    bit unused;
+    bit out_bit;
+    logic [63:0] captured;
+    logic [42:0] cells;
+    logic [42:0] low_inputs;
+    logic [42:0] data;
+    logic [42:0] driven;
+    logic [42:0] previous;
+    logic [42:0] core;
+    logic [42:0] held;
+    logic [42:0] clamp;
+    logic [42:0] static_outputs;
+    logic [15:0] value;
+    bit trst_tms [17];
+    bit trst_tdi [17];
+
+    burst = require_default_burst();
+    count = 0;
+    for (int b = 0; b < BOUNDARY_BITS; b++)
+      if (OUTPUT_CELLS[b]) begin
+        outputs[count] = b;
+        count++;
+      end
+    count = 0;
+    for (int b = 0; b < BOUNDARY_BITS; b++)
+      if (INPUT_CELLS[b]) begin
+        inputs[count] = b;
+        count++;
+      end
+    static_outputs = OUTPUT_CELLS;
+    static_outputs[CELL_OUT_CLK] = 1'b0;
+
+    $display("bscan: IDCODE and one-bit registers");
+    tap_check_idcode();
+    for (int code = 0; code < 16; code++)
+      if (code == 0 || code == IR_SCAN || code > IR_EXTEST) begin
+        tap_load(4'(code));
+        tap_check_bypass($sformatf("instruction %b", 4'(code)));
+      end
+    tap_load(IR_IDCODE);
+    tap_check_idcode();
+
+    $display("bscan: register length");
+    tap_load(IR_SAMPLE);
+    tap_check_boundary_length();
+
+    // in_valid is high only while rst_n holds the writer, and SCK moves only with spi_cs_n high
+    $display("bscan: SAMPLE of every pin");
+    in_i = 8'hA5;
+    in_q = 8'h3C;
+    in_valid = 1'b0;
+    spi_mosi = 1'b1;
+    spi_cs_n = 1'b0;
+    boundary_dr({32'($urandom), 11'($urandom)}, 1'b0, 1'b0, cells);
+    low_inputs = capture_pins & INPUT_CELLS;
+    check_cells("SAMPLE, in_clk low", cells, capture_pins, '1);
+    check_cells("SAMPLE, in_clk low, known outputs", cells, '0,
+                (43'd1 << CELL_IN_CLK) | (43'd1 << CELL_OUT_CLK) | (43'd1 << CELL_OUT_VALID)
+                | (43'd1 << CELL_IRQ) | (43'd1 << CELL_SPI_MISO));
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_ready_at = $realtime + SPI_GAP_NS;
+    fork
+      pulse_rst(8000.0);
+      begin
+        #(10.0);
+        in_i = 8'h5A;
+        in_q = 8'hC3;
+        in_valid = 1'b1;
+        spi_sck = 1'b1;
+        test_mode = 1'b1;
+        boundary_dr({32'($urandom), 11'($urandom)}, 1'b1, 1'b0, cells);
+        in_valid = 1'b0;
+        spi_sck = 1'b0;
+        test_mode = 1'b0;
+      end
+    join
+    check_cells("SAMPLE, in_clk high", cells, capture_pins, '1);
+    check_cells("SAMPLE, in_clk high, known outputs", cells, (43'd1 << CELL_IN_CLK) | (43'd1 << CELL_OUT_CLK),
+                (43'd1 << CELL_IN_CLK) | (43'd1 << CELL_OUT_CLK) | (43'd1 << CELL_OUT_VALID)
+                | (43'd1 << CELL_IRQ) | (43'd1 << CELL_SPI_MISO));
+    if (((capture_pins & INPUT_CELLS) ^ low_inputs) !== INPUT_CELLS)
+      fail("the two SAMPLE patterns do not take every input both ways");
+    idle_inputs();
+
+    // outputs at the preloaded values from the falling edge of Update-IR on
+    $display("bscan: PRELOAD and EXTEST, walking one and walking zero");
+    boundary_dr('0, 1'b0, 1'b0, cells);
+    checks_on = 1'b0;
+    tap_load_update(IR_EXTEST);
+    check_cells("EXTEST, pins after Update-IR", update_after, '0, OUTPUT_CELLS);
+    pins_held = 1'b1;
+    previous = '0;
+    for (int polarity = 0; polarity < 2; polarity++)
+      for (int n = 0; n < 23; n++) begin
+        data = polarity ? OUTPUT_CELLS : '0;
+        if (n < 20)
+          data[outputs[n]] = ~data[outputs[n]];
+        driven = polarity ? INPUT_CELLS : '0;
+        driven[inputs[n]] = ~driven[inputs[n]];
+        drive_input_cells(driven);
+        boundary_dr(data, driven[CELL_IN_CLK], 1'b0, cells);
+        check_cells($sformatf("EXTEST walking %s, input capture", polarity ? "zero" : "one"), cells, driven,
+                    INPUT_CELLS);
+        check_cells($sformatf("EXTEST walking %s, pins before the falling edge of Update-DR",
+                              polarity ? "zero" : "one"), update_before, previous, OUTPUT_CELLS);
+        check_cells($sformatf("EXTEST walking %s, pins after the falling edge of Update-DR",
+                              polarity ? "zero" : "one"), update_after, data, OUTPUT_CELLS);
+        previous = data;
+      end
+
+    // the capture flops of the output cells see the core, here idle after rst_n
+    $display("bscan: Test-Logic-Reset by TMS");
+    drive_input_cells(43'd1 << CELL_SPI_CS_N | 43'd1 << CELL_RST_N);
+    idle_inputs();
+    pulse_rst(RESET_MIN_CYCLES * period_ns);
+    wait_cycles(20);
+    boundary_dr(previous, 1'b1, 1'b0, cells);
+    core = cells & OUTPUT_CELLS;
+    check_cells("EXTEST capture of the idle core", core, 43'd1 << CELL_OUT_CLK,
+                (43'd1 << CELL_OUT_CLK) | (43'd1 << CELL_OUT_VALID) | (43'd1 << CELL_IRQ) | (43'd1 << CELL_SPI_MISO));
+    held = ~core & static_outputs;
+    boundary_dr(held, 1'b1, 1'b0, cells);
+    check_cells("EXTEST capture of the idle core, again", cells, core, OUTPUT_CELLS);
+    check_cells("EXTEST, pins opposite the core", update_after, held, OUTPUT_CELLS);
+    pins_held = 1'b0;
+    tap_reset();
+    check_core_pins("after Test-Logic-Reset by TMS", core, 20);
+    tap_check_idcode();
+    tap_load_update(IR_EXTEST);
+    check_cells("update flops kept through Test-Logic-Reset", update_after, held, OUTPUT_CELLS);
+    pins_held = 1'b1;
+
+    $display("bscan: CLAMP");
+    pins_held = 1'b0;
+    tap_load_update(IR_SAMPLE);
+    check_cells("SAMPLE/PRELOAD, pins after Update-IR", update_after, core, static_outputs);
+    clamp = ({32'($urandom), 11'($urandom)} ^ held) & OUTPUT_CELLS;
+    boundary_dr(clamp, 1'b0, 1'b0, cells);
+    check_cells("PRELOAD leaves the pins on the core", update_after, core, static_outputs);
+    tap_load_update(IR_CLAMP);
+    check_cells("CLAMP, pins before the falling edge of Update-IR", update_before, core, static_outputs);
+    check_cells("CLAMP, pins after", update_after, clamp, OUTPUT_CELLS);
+    pins_held = 1'b1;
+    tap_check_bypass("CLAMP");
+    tap_dr(BOUNDARY_BITS, {32'($urandom), 32'($urandom)}, captured);
+    for (int n = 0; n < 50; n++) begin
+      {in_i, in_q} = 16'($urandom);
+      next_drive();
+    end
+    check_cells("CLAMP, pins after bypass scans", output_cells(), clamp, OUTPUT_CELLS);
+
+    $display("bscan: Test-Logic-Reset by trst_n");
+    pins_held = 1'b0;
+    fork
+      pulse_trst(TRST_MIN_NS);
+      begin
+        #(1.0);
+        check_cells("pins with trst_n low", output_cells(), core, static_outputs);
+      end
+    join
+    check_core_pins("after trst_n", core, 20);
+    tap_check_idcode();
+    tap_load_update(IR_EXTEST);
+    check_cells("update flops after trst_n", update_after, '0, OUTPUT_CELLS);
+    pins_held = 1'b1;
+
+    $display("bscan: all-zeros instruction");
+    boundary_dr(held, 1'b1, 1'b0, cells);
+    check_cells("EXTEST, pins opposite the core", update_after, held, OUTPUT_CELLS);
+    pins_held = 1'b0;
+    tap_load_update(4'b0000);
+    check_cells("all-zeros instruction, pins before the falling edge of Update-IR", update_before, held,
+                OUTPUT_CELLS);
+    check_cells("all-zeros instruction, pins after", update_after, core, static_outputs);
+    check_core_pins("all-zeros instruction", core, 20);
+    tap_check_bypass("all-zeros instruction");
+
+    // with trst_n low, the TMS and TDI of an EXTEST load and of a second IR scan, stopped in Shift-IR
+    $display("bscan: trst_n held low through TMS and TDI");
+    tap_load(IR_SAMPLE);
+    boundary_dr(held, 1'b0, 1'b0, cells);
+    trst_n = 1'b0;
+    #(TRST_MIN_NS);
+    fork
+      check_core_pins("trst_n held low", core, 200);
+      begin
+        trst_tms = '{0, 1, 1, 0, 0, 0, 0, 0, 1, 1, 0, 1, 1, 0, 0, 0, 0};
+        trst_tdi = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0, 0, 1, 0};
+        foreach (trst_tms[n]) begin
+          tap_step(trst_tms[n], trst_tdi[n], out_bit);
+          if (tdo !== 1'b1)
+            fail("tdo driven with trst_n low");
+        end
+      end
+    join
+    trst_n = 1'b1;
+    tap_in_reset = 1'b1;
+    tap_ready_at = $realtime + TCK_HALF_NS;
+    tap_check_idcode();
+    tap_load_update(IR_EXTEST);
+    check_cells("update flops after trst_n held low", update_after, '0, OUTPUT_CELLS);
+    tap_reset();
+    check_core_pins("after Test-Logic-Reset by TMS", core, 20);
+
+    // SAMPLE of the core in the middle of an output pass, with irq high and an ID read on spi_miso
+    $display("bscan: rst_n, then a burst sampled in its output pass");
+    tap_load(IR_SAMPLE);
+    pulse_rst(RESET_MIN_CYCLES * period_ns);
+    resume_checks();
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+    next_drive();
+    drive_samples(7, 32);
+    idle_inputs();
+    wait_cycles(10);
+    if (irq !== 1'b1)
+      fail("irq low after a truncated burst with TRUNC enabled");
+    burst_at(cycle + 20, burst);
+    wait_word(300, last_edge + LATENCY_LIMIT + 400);
+    fork
+      spi_read(REG_ID, value);
+      boundary_dr({32'($urandom), 11'($urandom)}, 1'b1, 1'b1, cells);
+    join
+    check_equal("ID read during the capture", value, 16'hB0D1);
+    check_cells("SAMPLE in an output pass", cells, capture_pins, '1);
+    check_cells("SAMPLE in an output pass, known outputs", cells, '1,
+                (43'd1 << CELL_OUT_CLK) | (43'd1 << CELL_OUT_VALID) | (43'd1 << CELL_IRQ) | (43'd1 << CELL_SPI_MISO));
+    wait_outputs(1, last_edge + LATENCY_LIMIT + WORDS + 50);
+    check_status(burst);
+    spi_check(REG_BURST_COUNT, 16'h0001);
+    spi_check(REG_TRUNC_COUNT, 16'h0001);
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+    spi_write(REG_IRQ_STATUS, 16'h0007);
+  endtask
+
+  // SAMPLE/PRELOAD scans without a pause through two workload bursts
+  task automatic test_sample_burst();
+    int start;
+    int starts [2];
+    int interval_min;
+    int scans;
+    bit scanning;
+    bit unused;
+    bit out_bit;
+    logic [42:0] captured;
+
+    tap_load(IR_SAMPLE);
+    write_config(0);
+    start = cycle + 300;
+    scanning = 1'b1;
+    scans = 0;
+    fork
+      begin
+        for (int b = 0; b < 2; b++) begin
+          burst_at(start + b*INTERVAL, b);
+          starts[b] = first_edge;
+          $display("burst %0d in at cycles %0d to %0d", b, first_edge, last_edge);
+        end
+      end
+      begin
+        at_cycle(start + 200);
+        write_config(1);
+        at_cycle(start + INTERVAL + 200);
+        wait_outputs(1, start + SAMPLES + LATENCY_LIMIT + WORDS + 100);
+        check_status(0);
+        spi_check(REG_BURST_COUNT, 16'h0001);
+        wait_outputs(2, start + INTERVAL + SAMPLES + LATENCY_LIMIT + WORDS + 100);
+        check_status(1);
+        spi_check(REG_BURST_COUNT, 16'h0002);
+        spi_check(REG_OVERRUN_COUNT, 0);
+        spi_check(REG_TRUNC_COUNT, 0);
+        scanning = 1'b0;
+      end
+      begin
+        // Update-DR straight to Select-DR-Scan, never through Run-Test/Idle
+        tap_begin();
+        tap_step(1'b1, 1'b0, unused);
+        while (scanning) begin
+          tap_step(1'b0, 1'b0, unused);
+          tap_step(1'b0, 1'b0, unused);
+          for (int b = 0; b < BOUNDARY_BITS; b++) begin
+            tap_step(b == BOUNDARY_BITS - 1, 1'($urandom), out_bit);
+            captured[b] = out_bit;
+          end
+          tap_step(1'b1, 1'b0, unused);
+          tap_step(1'b1, 1'b0, unused);
+          scans++;
+          if (captured[CELL_RST_N] !== 1'b1 || captured[CELL_TEST_MODE] !== 1'b0)
+            fail("SAMPLE captured rst_n or test_mode wrong");
+        end
+        tap_reset();
+      end
+    join
+
+    interval_min = starts[1] - starts[0];
+    if (interval_min != INTERVAL)
+      fail($sformatf("bursts %0d cycles apart, scheduled %0d", interval_min, INTERVAL));
+    if (bursts_out != 2)
+      fail($sformatf("%0d of 2 bursts out", bursts_out));
+    $display("sample_burst: %0d SAMPLE/PRELOAD scans", scans);
+    $display("FIGURE burst_interval_cycles %0d", interval_min);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // EXTEST against a burst and against test_mode, then scan and BIST
+  task automatic test_bscan_modes();
+    int burst;
+    int start;
+    int hold_start;
+    int captures;
+    int capture_cycles [32];
+    logic [15:0] capture_words [32];
+    int first_word;
+    bit match;
+    logic [63:0] captured;
+    logic [42:0] cells;
+    logic [42:0] held;
+
+    burst = require_default_burst();
+
+    $display("bscan_modes: EXTEST loaded in a burst's pass");
+    write_config(1);
+    burst_at(cycle + 20, 1);
+    at_cycle(last_edge + 700);
+    checks_on = 1'b0;
+    abort_outputs();
+    tap_load(IR_EXTEST);
+    wait_cycles(200);
+    tap_reset();
+    pulse_rst(RESET_MIN_CYCLES * period_ns);
+    resume_checks();
+    fork
+      burst_at(burst_after_reset(), burst);
+      check_defaults(status_word(1'b0, 0, 2'd1, 2'd0));
+    join
+    wait_outputs(1, last_edge + LATENCY_LIMIT + WORDS + 50);
+    check_status(burst);
+
+    // run = 1, so a March would start if BIST were selected. The core runs a burst on its pins, and the
+    // output cells' capture flops show its words, which scan or the BIST hold-off would stop.
+    $display("bscan_modes: EXTEST with test_mode high");
+    tap_load(IR_MBIST);
+    tap_dr(10, 64'h1, captured);
+    tap_dr(10, 64'h1, captured);
+    check_equal("MBIST register before EXTEST", captured[9:0], 10'h001);
+    held = {32'($urandom), 11'($urandom)} & OUTPUT_CELLS;
+    tap_load(IR_SAMPLE);
+    boundary_dr(held, 1'b0, 1'b0, cells);
+    write_config(2);
+    checks_on = 1'b0;
+    tap_load_update(IR_EXTEST);
+    check_cells("EXTEST, pins after Update-IR", update_after, held, OUTPUT_CELLS);
+    pins_held = 1'b1;
+    hold_start = cycle;
+    test_mode = 1'b1;
+    next_drive();
+    drive_samples(2, SAMPLES);
+    idle_inputs();
+    captures = 0;
+    while (cycle < last_edge + LATENCY_LIMIT + WORDS + 200) begin
+      boundary_dr(held, 1'b1, 1'b0, cells);
+      if (cells[CELL_OUT_VALID] === 1'b1 && captures < 32) begin
+        capture_cycles[captures] = capture_cycle;
+        capture_words[captures] = soft_from_cells(cells);
+        captures++;
+      end
+    end
+    if (captures < 3)
+      fail($sformatf("out_valid high in %0d EXTEST captures, expected at least 3", captures));
+
+    // one word per cycle, so every capture must sit at the same offset into burst 2
+    first_word = -1;
+    for (int m = 0; m < WORDS && first_word < 0 && captures > 0; m++) begin
+      match = 1'b1;
+      for (int c = 0; c < captures; c++)
+        if (m + capture_cycles[c] - capture_cycles[0] >= WORDS
+            || capture_words[c] !== out_mem[2*WORDS + m + capture_cycles[c] - capture_cycles[0]][15:0])
+          match = 1'b0;
+      if (match)
+        first_word = m;
+    end
+    if (first_word < 0)
+      fail("out_soft captured in EXTEST is not burst 2 word by word");
+    else begin
+      $display("bscan_modes: %0d captures in the output pass, first word %0d at cycle %0d", captures,
+               first_word, capture_cycles[0]);
+      if (capture_cycles[0] - first_word - last_edge > LATENCY_LIMIT)
+        fail($sformatf("burst 2 latency %0d cycles in EXTEST", capture_cycles[0] - first_word - last_edge));
+    end
+    check_cells("EXTEST, pins after the burst", output_cells(), held, OUTPUT_CELLS);
+    at_cycle(hold_start + 10240 + 2000);
+    test_mode = 1'b0;
+    pins_held = 1'b0;
+    tap_reset();
+    tap_load(IR_MBIST);
+    tap_dr(10, 64'h1, captured);
+    check_equal("MBIST done and fail after EXTEST with test_mode high", captured[9:1], 9'h000);
+    pulse_rst(RESET_MIN_CYCLES * period_ns);
+    resume_checks();
+
+    $display("bscan_modes: zeros shifted through the scan chains");
+    test_mode = 1'b1;
+    tap_load(IR_SCAN);
+    checks_on = 1'b0;
+    period_ns = SCAN_PERIOD_NS;
+    wait_cycles(2);
+    {in_i, in_q} = '0;
+    in_valid = 1'b1;
+    for (int n = 0; n < SCAN_FLUSH; n++) begin
+      next_drive();
+      if (n >= SCAN_FLUSH - 64 && out_soft !== 16'h0000) begin
+        fail($sformatf("out_soft %h after %0d scan shifts of zeros", out_soft, n + 1));
+        break;
+      end
+    end
+    idle_inputs();
+    test_mode = 1'b0;
+    tap_load(IR_IDCODE);
+    period_ns = function_period_ns;
+    wait_cycles(4);
+    pulse_rst(RESET_MIN_CYCLES * period_ns);
+    checks_on = 1'b1;
+
+    $display("bscan_modes: March over every SRAM");
+    test_mode = 1'b1;
+    tap_load(IR_MBIST);
+    tap_dr(10, 64'h1, captured);
+    start = cycle;
+    captured = '0;
+    while (!captured[1] && cycle < start + 40000) begin
+      wait_cycles(1000);
+      tap_dr(10, 64'h1, captured);
+    end
+    check_equal("MBIST result", captured[9:0], 10'h003);
+    test_mode = 1'b0;
+    pulse_trst(TRST_MIN_NS);
+    tap_check_idcode();
+
+    $display("bscan_modes: functional traffic after the March");
+    reset_and_check(burst);
+  endtask
+
   initial begin
     int seed_state;
     if (!$value$plusargs("seed=%d", seed))
@@ -1845,6 +2512,12 @@ module clary_bdm_tb #(
       test_outclk();
     else if (test_name == "extreme")
       test_extreme();
+    else if (test_name == "bscan")
+      test_bscan();
+    else if (test_name == "sample_burst")
+      test_sample_burst();
+    else if (test_name == "bscan_modes")
+      test_bscan_modes();
     else
       fail($sformatf("unknown test '%s'", test_name));
     wait_idle(cycle + 3 * INTERVAL);

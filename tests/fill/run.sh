@@ -69,7 +69,7 @@ done
 
 # every endpoint, setup at the slow corner and hold at the fast corner, a session for each mode, corner and run
 sessions=()
-for mode in func shift bist; do
+for mode in func shift bist extest; do
     for corner in slow fast; do
         for run in plain fill; do
             sessions+=("$mode $corner $run")

@@ -6,7 +6,7 @@ import statistics
 import sys
 
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-modes = ["func", "shift", "bist"]
+modes = ["func", "shift", "bist", "extest"]
 checks = [("slow", "setup", "slow_1p08V_125C"), ("fast", "hold", "fast_1p32V_m40C")]
 scales = {"slow": 1.12, "fast": 0.88}
 

@@ -20,8 +20,15 @@ rm -rf "$out" && mkdir -p "$out" || fail "cannot create $out"
 # the bench takes LANES as a parameter, the design by a defparam from a second top, since the bench
 # instantiates the chip without overrides
 printf 'module clary_bdm_lanes4;\n  defparam clary_bdm_tb.dut.LANES = 4;\nendmodule\n' > "$out/lanes4.sv"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$out/runs.txt" \
-    || fail "cannot read the bench runs of design.json"
+# the runs of design.json, and those of the same bench that signoff/clary_bdm.toml lists as extra benches,
+# because the sign-off's bench takes twelve runs at most
+python3 -c 'import json, tomllib
+runs = json.load(open("design.json"))["bench"]["plusargs"]
+for bench in tomllib.load(open("signoff/clary_bdm.toml", "rb")).get("extra_bench", []):
+    if bench["top"] == "clary_bdm_tb":
+        runs += bench["plusargs"]
+print("\n".join(runs))' > "$out/runs.txt" \
+    || fail "cannot read the bench runs of design.json and signoff/clary_bdm.toml"
 read -ra rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(

@@ -14,7 +14,7 @@ module clary_bdm_mbist_tb;
   localparam int POLL_CYCLES = 200;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b0011;
-  localparam logic [31:0] IDCODE = 32'h1B0D1001;
+  localparam logic [31:0] IDCODE = 32'h2B0D1001;
 
   // fault kinds
   localparam int STUCK = 0;
