@@ -4,7 +4,7 @@ if {[info exists ::env(VIEWS)]} {
 } else {
     set views $::env(BUILD)/views
 }
-set modes {func shift bist}
+set modes {func shift bist extest}
 set corners [dict keys $view_corners]
 set failures {}
 

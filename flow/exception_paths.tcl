@@ -87,6 +87,8 @@ interp alias {} create_generated_clock {} generated_call
 set ::clock_tree_built 1
 cd $root
 source $mode_sdc
+# out_clk is no clock in extest
+set same_clocks [lmap clock $same_clocks { if {[llength [get_clocks -quiet $clock]]} { set clock } else continue }]
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -236,7 +238,15 @@ foreach call $held {
 
 # paths between clock families
 # with the false paths in force, no hold check may remain between two families. Then every delay limit is made
-# a false path too, and no setup check may remain, or a crossing would be timed against the clock edges.
+# a false path too, and no setup check may remain, or a crossing would be timed against the clock edges. The one
+# such crossing allowed is a clocked input port into its own boundary cell, whose capture keeps the port's
+# setup and hold against the clock edges.
+proc own_boundary_capture {start end} {
+    set pin [$end pin]
+    if {![dict exists $::input_clocks $start] || [$pin is_top_level_port]} { return 0 }
+    set cell [string map {[ _ ] {}} $start]
+    return [expr {[name [$pin instance]] eq "u_boundary.u_$cell.serial_out_reg"}]
+}
 replay {set_false_path set_multicycle_path set_clock_groups}
 set real_clocks [lmap clock [all_clocks] { if {[$clock is_virtual]} continue; set clock }]
 foreach {side step} {min hold max setup} {
@@ -251,7 +261,12 @@ foreach {side step} {min hold max setup} {
             if {[dict get $families [name $from]] eq [dict get $families [name $to]]} continue
             set count 0
             foreach end [ends $side -from $from -to $to] {
-                emit unbounded $step [name $from] [name $to] [name [$end pin]] [name [get_property $end startpoint]]
+                set start [name [get_property $end startpoint]]
+                if {[own_boundary_capture $start $end]} {
+                    emit edge_timed $step [name $from] [name $to] [name [$end pin]] $start
+                    continue
+                }
+                emit unbounded $step [name $from] [name $to] [name [$end pin]] $start
                 incr count
             }
             emit pair_checked $step [name $from] [name $to] $count

@@ -354,9 +354,10 @@ covers = collections.defaultdict(dict)
 kinds = collections.defaultdict(collections.Counter)
 same_clock = collections.defaultdict(dict)
 pairs = collections.defaultdict(dict)
+edge_timed = collections.defaultdict(collections.Counter)
 unbounded = []
 called = collections.defaultdict(set)
-known = {"call", "same_clock", "same_clock_checked", "endpoint", "covers", "unbounded", "pair_checked",
+known = {"call", "same_clock", "same_clock_checked", "endpoint", "covers", "unbounded", "edge_timed", "pair_checked",
          "inconclusive", "error", "end"}
 
 
@@ -378,6 +379,10 @@ def read_fact(name, tag, row):
         pairs[row[1], row[2], row[3]][name] = int(row[4])
     elif tag == "unbounded":
         unbounded.append("%s: %s from %s to %s at %s (from %s) has no bound" % (name, row[1], row[2], row[3], row[4], row[5]))
+    elif tag == "edge_timed":
+        if len(row) != 6:
+            raise IndexError(row)
+        edge_timed[row[1], row[2], row[3]][name] += 1
     elif tag in ("inconclusive", "error"):
         problems.append("%s: %s at %s: %s" % (name, tag, row[1], " ".join(row[2:])))
 
@@ -466,8 +471,9 @@ out += table("Kinds of endpoint", ["Site"] + mode_names + ["Endpoint"], rows)
 BASIS = {"from": "no start in clk or out_clk", "to": "no end in clk or out_clk", "searched": "searched"}
 rows = []
 for one in path_exceptions:
-    found = [same_clock[one.site].get(name, ("?", "?")) for name in mode_names]
-    bases = list(dict.fromkeys(BASIS.get(basis, basis) for _, basis in found))
+    found = [same_clock[one.site].get(name, ("?", "?")) if (one.site, one.command) in called[name] else ("not read", None)
+             for name in mode_names]
+    bases = list(dict.fromkeys(BASIS.get(basis, basis) for _, basis in found if basis))
     rows.append([short(one.site)] + [count for count, _ in found] + [", ".join(bases)])
 out += table("Paths launched and captured by clk or out_clk", ["Site"] + mode_names + ["How decided"], rows)
 
@@ -478,6 +484,11 @@ for step in ("hold", "setup"):
                 + [", ".join("%s to %s" % key[1:] for key in keys)])
 out += table("Checks left between clock families once every limit is taken as a false path",
              ["Check"] + mode_names + ["Clock pairs"], rows)
+
+rows = [[step, "%s to %s" % (launch, capture)] + [counts.get(name, 0) for name in mode_names]
+        for (step, launch, capture), counts in sorted(edge_timed.items())]
+out += table("Clocked input ports into their own boundary cells, timed against the clock edges",
+             ["Check", "Clocks"] + mode_names, rows or [["none", ""] + [0] * len(mode_names)])
 
 per_mode = [sum(covers[site].get(name, 0) for site in covers) for name in mode_names]
 rows = [["Excepted endpoints, %s" % ", ".join(mode_names), ", ".join(map(str, per_mode))],

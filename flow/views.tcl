@@ -22,7 +22,7 @@ write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_
 write_verilog -include_pwr_gnd $views/clary_bdm_pg.v
 
 # constraints, a session for each mode
-foreach mode {func shift bist} {
+foreach mode {func shift bist extest} {
     set ::env(VIEW_MODE) $mode
     exec openroad -no_init -exit flow/view_sdc.tcl > $build/logs/7_views_$mode.log 2>@ stderr
 }
