@@ -586,6 +586,10 @@ SCK and TCK are asynchronous to CLK. The crossings are these:
 * The captures of the core's outputs, of ``rst_n`` and ``test_mode``, and of
   the clock pads ``in_clk`` and ``spi_sck`` into TCK are bounded to one CLK
   period, with no hold check.
+* In ``extest`` the system inputs have no clock. Their boundary cells sample
+  values that a board changed in Update-DR, and the core's registers take them
+  with no synchronizer, because the core's state after boundary test is
+  undefined and ``rst_n`` is pulsed before the next burst.
 * ``rst_n`` releases through ``bdm_reset_sync`` in the CLK domain.
 
 ``out_clk`` is driven from the ungated ``clk`` net on the east branch of the
@@ -600,7 +604,7 @@ Mode      Constraints         Case analysis                                     
 func      functional          ``test_mode`` = 0                                    100 MHz
 shift     scan shift          ``test_mode`` = 1, SCAN instruction selected         25 MHz
 bist      memory BIST         ``test_mode`` = 1, MBIST instruction selected        100 MHz
-extest    boundary test       EXTEST or CLAMP selected                             100 MHz
+extest    boundary test       EXTEST or CLAMP selected, scan and MBIST deselected  100 MHz
 ========  ==================  ===================================================  =======
 
 In ``func``, ``shift`` and ``bist`` the instruction decode holds the boundary
