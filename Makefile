@@ -10,7 +10,7 @@ export BUILD THREADS PLATFORM_DIR GATE_MIN_FLOPS SDC_FILE RTL_FILES
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-SDC_FILES := $(SDC_FILE) constraints/clary_bdm_ports.tcl
+SDC_FILES := $(SDC_FILE) constraints/clary_bdm_ports.tcl constraints/clary_bdm_common.tcl
 
 .PHONY: synth floorplan place check-floorplan clean FORCE
 FORCE:
@@ -116,21 +116,24 @@ $(BUILD)/final/clary_bdm.gds: $(STAMPS)/6_finish.sha
 
 # hand-off views: LEF, Liberty for each corner, netlists, SPEF for each corner, SDC for each mode, GDS
 .PHONY: views check-views views-commit check-model
-views: $(BUILD)/views/clary_bdm.lef
+views: $(BUILD)/views/clary_bdm.lef $(BUILD)/views/clary_bdm.bsdl
 
 $(STAMPS)/7_views.sha: $(BUILD)/final/clary_bdm.gds FORCE
-	$(call hash_inputs,flow/views.tcl flow/view_corners.tcl flow/view_sdc.tcl flow/view_timing.tcl flow/check_views.tcl constraints/clary_bdm_func.sdc constraints/clary_bdm_shift.sdc constraints/clary_bdm_bist.sdc constraints/clary_bdm_ports.tcl $(BUILD)/final/clary_bdm.odb $<,$(PDK_ROOT) $(PLATFORM_DIR))
+	$(call hash_inputs,flow/views.tcl flow/view_corners.tcl flow/view_sdc.tcl flow/view_timing.tcl flow/check_views.tcl constraints/clary_bdm_func.sdc constraints/clary_bdm_shift.sdc constraints/clary_bdm_bist.sdc constraints/clary_bdm_extest.sdc constraints/clary_bdm_ports.tcl constraints/clary_bdm_common.tcl $(BUILD)/final/clary_bdm.odb $<,$(PDK_ROOT) $(PLATFORM_DIR))
 
 $(BUILD)/views/clary_bdm.lef: $(STAMPS)/7_views.sha
 	$(call run_stage,7_views,openroad -no_init -exit flow/views.tcl)
 	$(call run_stage,check_views,openroad -no_init -exit flow/check_views.tcl)
+
+$(BUILD)/views/clary_bdm.bsdl: flow/boundary.py rtl/boundary_cells.csv flow/padring.tcl
+	python3 flow/boundary.py bsdl --out $@
 
 check-views:
 	$(call run_stage,check_views,openroad -no_init -exit flow/check_views.tcl)
 
 # the views that the sign-off compares with a fresh build are committed under views/
 COMMITTED_VIEWS := clary_bdm.lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,clary_bdm_$(corner).lib) \
-    $(foreach mode,func shift bist,clary_bdm_$(mode).sdc)
+    $(foreach mode,func shift bist extest,clary_bdm_$(mode).sdc) clary_bdm.bsdl
 
 views-commit: views
 	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
@@ -173,14 +176,33 @@ mbist:
 
 # tester files from the routed chip, every vector file played on the routed netlist, and the scan capture
 # checked against the synthesized netlist
-.PHONY: tester sdf-sim
+.PHONY: tester sdf-sim check-boundary
+TESTER_RUN = tests/tester/run.sh --db $(BUILD)/final/clary_bdm.odb --synth $(BUILD)/1_synth.v --out $(BUILD)/tester
+SDF_RUN = tests/sdf/run.sh --db $(BUILD)/final/clary_bdm.odb --tester $(BUILD)/tester --out $(BUILD)/sdf \
+    --spef-slow $(BUILD)/views/clary_bdm_slow_1p08V_125C.spef --spef-fast $(BUILD)/views/clary_bdm_fast_1p32V_m40C.spef
+
 tester: $(BUILD)/final/clary_bdm.gds
-	tests/tester/run.sh --db $(BUILD)/final/clary_bdm.odb --synth $(BUILD)/1_synth.v --out $(BUILD)/tester
+	$(TESTER_RUN)
 
 # scan shift, memory BIST and the tester vectors with the SDF of the slow and fast corners
 sdf-sim: tester views
-	tests/sdf/run.sh --db $(BUILD)/final/clary_bdm.odb --tester $(BUILD)/tester --out $(BUILD)/sdf \
-	    --spef-slow $(BUILD)/views/clary_bdm_slow_1p08V_125C.spef --spef-fast $(BUILD)/views/clary_bdm_fast_1p32V_m40C.spef
+	$(SDF_RUN)
+
+# the BSDL read back by a BSDL parser, which needs Python 3.12 or later, and the boundary chain traced in the
+# synthesized and the final netlist, each against the cell table
+BSDL_PYTHON_BASE ?= /usr/bin/python3
+BSDL_PARSER_VERSION := 0.12.0
+BSDL_VENV := $(BUILD)/venv_bsdl
+
+$(BSDL_VENV)/parser_$(BSDL_PARSER_VERSION):
+	rm -rf $(BSDL_VENV)
+	$(BSDL_PYTHON_BASE) -m venv $(BSDL_VENV)
+	$(BSDL_VENV)/bin/pip install -q cb_bsdl_parser==$(BSDL_PARSER_VERSION)
+	touch $@
+
+check-boundary: $(BSDL_VENV)/parser_$(BSDL_PARSER_VERSION) $(BUILD)/final/clary_bdm.gds
+	$(BSDL_VENV)/bin/python3 flow/check_boundary.py --bsdl views/clary_bdm.bsdl \
+	    --netlist $(BUILD)/1_synth.v --netlist $(BUILD)/final/clary_bdm.v
 
 # clock insertion, utilization, clock-gate share, pinout and signal layers of the finished chip
 check-chip: $(BUILD)/final/clary_bdm.gds
@@ -245,6 +267,10 @@ signoff-chip:
 	    "python3 flow/check_layers.py $(FINAL).def --report $(BUILD)/reports/check_layers.txt" \
 	    "tests/power/run.sh --netlist $(FINAL).v --spef $(FINAL).spef" \
 	    "tests/antenna/run.sh --gds $(FINAL)_unfilled.gds" \
+	    "$(MAKE) check-boundary" \
+	    "eco/bench.sh --netlist $(FINAL).v --bench tb/clary_bdm_tb.sv --models liberty --test bscan --test sample_burst --test bscan_modes" \
+	    "$(TESTER_RUN)" \
+	    "$(SDF_RUN)" \
 	    "$(MAKE) macro-pins" \
 	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
 	    "tests/fill/run.sh --db $(FINAL).odb --gds $(FINAL).gds --out $(BUILD)/fill_timing --report $(SIGNOFF_OUT)/whole/report.json" \

@@ -1,13 +1,16 @@
 Clary-BDM test program
 ======================
 
-Clary-BDM is tested at its pins in three parts. The TAP is checked first with
-IDCODE and BYPASS. Memory BIST then runs March C- on the eight SRAMs through
-the TAP and reports a done bit and one fail bit per macro. Last, the CLK-domain
-flops are tested through 16 scan chains with the SCAN instruction loaded. The
-test access is specified in the Clary-BDM specification (sections Scan, Test
-access port and Memory BIST) and in the Clary-BDM interface (sections Test
-access port and Scan access).
+Clary-BDM is tested at its pins in four parts. The TAP is checked first with
+IDCODE and BYPASS. The boundary-scan register is then checked with
+SAMPLE/PRELOAD, EXTEST and CLAMP, which drive every output pad and observe every
+input pad. Memory BIST then runs March C- on the eight SRAMs through the TAP and
+reports a done bit and one fail bit per macro. Last, the CLK-domain flops are
+tested through 16 scan chains with the SCAN instruction loaded. The test access
+is specified in the Clary-BDM specification (sections Scan, Test access port and
+Memory BIST) and in the Clary-BDM interface (sections Test access port, its
+subsection Boundary-scan register, and Scan access). The BSDL description
+``views/clary_bdm.bsdl`` describes the same register for board test.
 
 Every file that the tester needs is written by ``tests/tester/run.sh``
 (``make tester``) from the routed database and the synthesized netlist, into
@@ -33,7 +36,11 @@ Files
    * - ``tap_idcode.vec``
      - power-up, IDCODE read after Test-Logic-Reset, the IDCODE instruction
        with its IR capture, a 64-bit DR scan that shows the 32-bit register
-       length, and BYPASS
+       length, and BYPASS loaded with 1111 and with the all-zeros code
+   * - ``tap_boundary.vec``
+     - power-up, two SAMPLE/PRELOAD captures and the preload, the EXTEST
+       walking patterns on every output and every input, CLAMP, and the return
+       to the core with a ``rst_n`` pulse
    * - ``tap_mbist.vec``
      - power-up, the MBIST instruction, run = 1, a poll during the March, the
        result after 1,200 TCK cycles and run = 0
@@ -74,6 +81,11 @@ Pin                           Scan (SCAN selected)             TAP files
 ``tdo``                       not driven                       compared
 ============================  ===============================  ==========================
 
+``tap_boundary.vec`` is the exception. It drives every system input from its
+own columns, ``in_clk``, ``rst_n`` and ``test_mode`` included, and compares
+every system output on every line. ``in_clk`` does not run freely there, and it
+toggles once per line only while ``rst_n`` is pulsed.
+
 
 Timing
 ------
@@ -89,8 +101,8 @@ enable change 3 ns after the rising ``in_clk`` edge at the pin, between the
 =====================  ==========  ====================================  ==============
 File                   Period      Drive and clock                       Strobe
 =====================  ==========  ====================================  ==============
-``tap_*.vec``          100 ns      inputs at 0 ns, TCK 1 at 0 ns, falls  TDO at 70 ns
-                                   at 25 ns, rises at 75 ns
+``tap_*.vec``          100 ns      inputs at 0 ns, TCK 1 at 0 ns, falls  TDO and system
+                                   at 25 ns, rises at 75 ns              outputs at 70 ns
 ``scan_*.vec``         40 ns       ``in_clk`` rises at 0 ns and falls    ``out_soft``
                                    at 20 ns, inputs at 3 ns              at 35 ns
 =====================  ==========  ====================================  ==============
@@ -109,27 +121,98 @@ for a TDO that must not be driven (outside Shift-IR and Shift-DR). Buses are
 written chain 0 first::
 
     # cycle rst_n trst_n test_mode tms tdi tdo state comment
-         15 1 1 1 0 0 1 Shift-DR         IDCODE after reset, 0x1B0D1001 LSB first
+         15 1 1 1 0 0 1 Shift-DR         IDCODE after reset, 0x2B0D1001 LSB first
 
     # cycle in_valid scan_in out_soft comment
         223 0 1001111011001100 0011101000011101 capture, scan enable low
+
+The boundary file has its own columns. The 23 inputs are ``in_i[0]`` to
+``in_i[7]``, ``in_q[0]`` to ``in_q[7]``, ``in_valid``, ``in_clk``,
+``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``test_mode`` and ``rst_n``. The 20
+outputs are ``out_soft[0]`` to ``out_soft[15]``, ``out_valid``, ``out_clk``,
+``spi_miso`` and ``irq``. The column line, which begins with ``# cycle
+trst_n``, tells the player the format::
+
+    # cycle trst_n tms tdi tdo inputs outputs state comment
+        449 1 0 0 Z 00000000000000000000000 00000100000000000000 Update-DR
 
 
 TAP and IDCODE
 --------------
 
 The instruction register has 4 bits and captures 0001. The IDCODE register
-reads 0x1B0D1001 and is shifted out least significant bit first, so TDO shows
-1000 0000 0000 1000 1011 0000 1101 1000 in its first 32 Shift-DR cycles.
+reads 0x2B0D1001 (version 2) and is shifted out least significant bit first, so
+TDO shows 1000 0000 0000 1000 1011 0000 1101 0100 in its first 32 Shift-DR
+cycles.
 
-===========  ===========  =====
-IR code      Instruction  Bits
-===========  ===========  =====
-0001         IDCODE       32
-0010         SCAN         1
-0011         MBIST        10
-1111         BYPASS       1
-===========  ===========  =====
+===========  ==============  =====
+IR code      Instruction     Bits
+===========  ==============  =====
+0001         IDCODE          32
+0010         SCAN            1
+0011         MBIST           10
+0100         SAMPLE/PRELOAD  43
+0101         CLAMP           1
+0110         EXTEST          43
+1111         BYPASS          1
+other, 0000  BYPASS          1
+===========  ==============  =====
+
+
+Boundary scan
+-------------
+
+``tap_boundary.vec`` follows the register of ``rtl/boundary_cells.csv``, 43
+cells from ``rst_n`` (bit 42, next to TDI) to ``out_soft[8]`` (bit 0, next to
+TDO), shifted bit 0 first. Each DR scan shifts 43 bits. The capture of an input
+cell is the pin as the tester drives it, and the capture of an output cell is
+the core's value, which is compared only where the interface defines it
+(``out_clk`` equals ``in_clk``, and ``irq``, ``out_valid`` and ``spi_miso`` are
+0 after ``rst_n`` with ``spi_cs_n`` high). The pins of the outputs are compared
+on every line, so each load is seen at the pins from the line of its Update-DR
+on.
+
+The file runs these steps in order:
+
+==================  =====  ==================================  ==============================
+Step                Scans  Inputs applied before capture       Outputs loaded
+==================  =====  ==================================  ==============================
+SAMPLE/PRELOAD      2      data pins 0101 and 1010 from        0, with 8 more bits that
+                           ``in_i[0]``, others idle            show the register length
+preload             1      idle                                walking one, ``out_soft[0]``
+EXTEST              39     0                                   rest of the walking one, then
+                                                               the walking zero
+EXTEST              1      0                                   0
+EXTEST              46     walking one, then walking zero      0
+EXTEST              1      0                                   0101 from ``out_soft[0]``
+CLAMP               1      0                                   held, bypass captures 0
+BYPASS and reset    none   idle, ``rst_n`` low for 8 lines     core
+==================  =====  ==================================  ==============================
+
+The data pins of SAMPLE/PRELOAD are ``in_i``, ``in_q``, ``in_valid`` and
+``spi_mosi``. ``in_clk`` and ``spi_sck`` stay low there, so the core sees no
+clock edge and its outputs stay at their reset values. Idle means ``spi_cs_n``,
+``test_mode`` and ``rst_n`` high and every other input low.
+
+=============  ========  ==================================================
+Pattern set    Patterns  Pins
+=============  ========  ==================================================
+walking one    20        one output 1, the other 19 outputs 0
+walking zero   20        one output 0, the other 19 outputs 1
+walking one    23        one input 1, the other 22 inputs 0
+walking zero   23        one input 0, the other 22 inputs 1
+=============  ========  ==================================================
+
+The outputs take their patterns in the order of the outputs column, and the
+inputs in the order of the inputs column.
+
+Under EXTEST the core runs on whatever reaches its inputs, and the walking
+patterns reach ``rst_n``, ``in_clk`` and ``spi_sck`` too, so the core state is
+undefined afterwards. CLAMP holds the last load at the pins with the bypass
+register selected, and BYPASS returns the outputs to the core. The file then
+pulses ``rst_n`` for 8 lines with ``in_clk`` toggling, which the interface
+requires after EXTEST or CLAMP, and checks that ``irq`` and ``out_valid`` are
+low and ``out_clk`` follows ``in_clk``.
 
 
 Memory BIST
@@ -204,9 +287,9 @@ Each file was played on the netlist of the routed database of run signoff_04
 with the kit's cell and SRAM models in Icarus Verilog 13, by
 ``tests/tester/play.sh``, which drives the pins at the times above and compares
 TDO and ``out_soft`` at the strobes. ``make tester`` writes the files and plays
-all four. ``make sdf-sim`` (``tests/sdf/run.sh``) plays them again with SDF
+all of them. ``make sdf-sim`` (``tests/sdf/run.sh``) plays them again with SDF
 delays of the slow and fast corners, together with the scan shift bench and the
-MBIST bench.
+MBIST bench. Both are steps of ``make signoff``, on the finished chip.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +344,40 @@ runs/release_1_1.rst (commit 809f59d on a freshly installed machine, the same
 checksums), ``make sdf-sim`` passed again with the same compare counts, in
 679 s for the SDF runs.
 
+The boundary-scan design was played on a routed working build before its
+release build. ``tests/tester/run.sh`` wrote every file from the finished
+database, whose 16 chains hold 3,046 flops (190 and 191 each), and
+``tests/sdf/run.sh`` played them with the SDF of both corners. Every run
+passed:
+
+====================  ======  =========  ==========  =========  =========
+File                  Lines   Compares   Zero delay  Slow SDF   Fast SDF
+====================  ======  =========  ==========  =========  =========
+``tap_idcode.vec``    179     179        3 s         25 s       25 s
+``tap_boundary.vec``  4,604   91,460     4 s         26 s       27 s
+``tap_mbist.vec``     1,337   1,337      10 s        49 s       42 s
+``scan_flush.vec``    416     3,220      18 s        104 s      96 s
+``scan_capture.vec``  409     3,002      12 s        91 s       75 s
+scan shift bench                         not run     209 s      209 s
+MBIST bench                   9 Marches  not run     196 s      208 s
+====================  ======  =========  ==========  =========  =========
+
+``tests/tester/run.sh`` took 33 s and ``tests/sdf/run.sh`` 592 s. The
+synthesized capture left 96 bits unknown. OpenSTA found 578 drivers without
+parasitics in each corner's SPEF, and the ``tdo`` pad again ran without delay.
+The same files also passed without delays on the placed database of that build
+and, for ``tap_idcode.vec`` and ``tap_boundary.vec``, on the synthesized
+netlist.
+
+Of the 91,460 compares of ``tap_boundary.vec``, 2,903 are on TDO and 88,557
+on the system outputs. ``tap_idcode.vec`` and ``tap_boundary.vec`` also pass
+on the synthesized netlist. The player failed on a copy of
+``tap_boundary.vec`` with one expected output inverted after an Update-DR
+(``MISS pin line 449 output 5 expected 0 got 1``), on a copy with the expected
+TDO of the ``spi_sck`` cell inverted in a walking-zero capture (``MISS tap
+line 4278 expected 1 got 0``), and on a file written from a copy of the cell
+table with ``in_q[0]`` and ``in_q[1]`` swapped (12 misses).
+
 
 Limits
 ------
@@ -272,6 +389,10 @@ Limits
 * The expected capture depends on the synthesized netlist being correct. The
   comparison shows that routing, scan insertion and repair kept the function of
   one cycle, not that the function is right.
+* The captures of the output cells are compared only where the interface
+  defines the core's value. In the EXTEST scans this leaves ``out_clk`` alone.
+* The input cells are observe-only, so the core cannot be driven from the
+  register, and the in-circuit part of a board test ends at the input pads.
 * Icarus Verilog does not evaluate timing checks, so the timing-annotated runs
   find no setup, hold, recovery or pulse-width violation. They fail only where
   the delays change the value that a flop takes.

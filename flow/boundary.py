@@ -9,6 +9,28 @@ from pathlib import Path
 
 TABLE = Path("rtl/boundary_cells.csv")
 RTL = Path("rtl/bdm_boundary.sv")
+PADRING = Path("flow/padring.tcl")
+BSDL = Path("views/clary_bdm.bsdl")
+
+ENTITY = "clary_bdm"
+TAP_PORTS = [("tck", "in"), ("tms", "in"), ("tdi", "in"), ("trst_n", "in"), ("tdo", "out")]
+SUPPLY = re.compile(r"u_pad_(vdd|vss|iovdd|iovss)_[ns]\d+")
+TCK_MAX_MHZ = 10.0
+IR_LENGTH = 4
+IR_CAPTURE = "0001"
+IDCODE = 0x2B0D1001
+MBIST_LENGTH = 10
+INSTRUCTIONS = [
+    ("IDCODE", ["0001"]),
+    ("SCAN", ["0010"]),
+    ("MBIST", ["0011"]),
+    ("SAMPLE", ["0100"]),
+    ("PRELOAD", ["0100"]),
+    ("CLAMP", ["0101"]),
+    ("EXTEST", ["0110"]),
+]
+PRIVATE = ["SCAN", "MBIST"]
+CELL_TYPES = {"input": ("BC_4", "INPUT"), "clock": ("BC_4", "CLOCK"), "output": ("BC_1", "OUTPUT2")}
 
 
 def read_table(path):
@@ -113,20 +135,234 @@ def write_rtl(cells):
     return "\n".join(lines)
 
 
+def tcl_commands(text):
+    commands = []
+    pending = ""
+    for line in text.splitlines():
+        if not pending and line.lstrip().startswith("#"):
+            continue
+        pending += line + "\n"
+        if pending.count("{") == pending.count("}"):
+            if pending.strip():
+                commands.append(pending.strip())
+            pending = ""
+    return commands
+
+
+def tcl_words(command):
+    words = []
+    position = 0
+    while position < len(command):
+        if command[position].isspace():
+            position += 1
+        elif command[position] == "{":
+            depth = 0
+            for end in range(position, len(command)):
+                depth += {"{": 1, "}": -1}.get(command[end], 0)
+                if depth == 0:
+                    break
+            words.append(command[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(command) and not command[end].isspace():
+                end += 1
+            words.append(command[position:end])
+            position = end
+    return words
+
+
+# the edge lists of the pad ring script, which builds them with set, lappend and foreach over bit numbers only
+def read_pad_order(path):
+    edges = {edge: None for edge in ("west", "east", "north", "south")}
+    for command in tcl_commands(path.read_text()):
+        words = tcl_words(command)
+        if words[0] in ("set", "lappend") and len(words) >= 2 and words[1].endswith("_pads"):
+            edge = words[1][:-len("_pads")]
+            if edge not in edges:
+                continue
+            names = [name for word in words[2:] for name in word.split()]
+            if words[0] == "set":
+                edges[edge] = names
+            elif edges[edge] is None:
+                raise SystemExit(f"{path}: {words[1]} is appended to before it is set")
+            else:
+                edges[edge] += names
+        elif words[0] == "foreach" and "_pads" in command:
+            body = tcl_words(words[3]) if len(words) == 4 else []
+            if len(body) != 3 or body[0] != "lappend" or body[1][:-len("_pads")] not in edges:
+                raise SystemExit(f"{path}: cannot read '{command}'")
+            edge = body[1][:-len("_pads")]
+            if edges[edge] is None:
+                raise SystemExit(f"{path}: {body[1]} is appended to before it is set")
+            edges[edge] += [body[2].replace(f"${words[1]}", value) for value in words[2].split()]
+    for edge, names in edges.items():
+        if not names:
+            raise SystemExit(f"{path}: no pads found for the {edge} edge")
+        if any(not re.fullmatch(r"u_pad_\w+", name) for name in names):
+            raise SystemExit(f"{path}: cannot read the {edge} edge: {' '.join(names)}")
+
+    # bond pads are numbered counterclockwise from the north end of the west edge, and every list runs
+    # west to east or south to north
+    ordered = edges["west"][::-1] + edges["south"] + edges["east"] + edges["north"][::-1]
+    if len(set(ordered)) != len(ordered):
+        raise SystemExit(f"{path}: a pad is placed twice")
+    return {name: number for number, name in enumerate(ordered, 1)}
+
+
+def bsdl_name(cell):
+    return cell["base"] if cell["index"] is None else f"{cell['base']}({cell['index']})"
+
+
+def quoted_lines(items, indent="    "):
+    return [f'{indent}"{item}' + ('" &' if position < len(items) - 1 else '";') for position, item in enumerate(items)]
+
+
+def write_bsdl(cells, pads):
+    widths = port_widths(cells)
+    numbers = {}
+    ports = []
+    for cell in cells:
+        if cell["pad"] not in pads:
+            raise SystemExit(f"{PADRING}: pad {cell['pad']} of {cell['port']} is not placed")
+        numbers.setdefault(cell["base"], {})[cell["index"]] = pads[cell["pad"]]
+        if cell["base"] not in [name for name, _, _ in ports]:
+            ports.append((cell["base"], "out" if cell["cell"] == "output" else "in", widths[cell["base"]]))
+    for name, direction in TAP_PORTS:
+        pad = f"u_pad_{name}"
+        if pad not in pads:
+            raise SystemExit(f"{PADRING}: TAP pad {pad} is not placed")
+        numbers[name] = {None: pads[pad]}
+        ports.append((name, direction, 1))
+    supplies = {}
+    for pad, number in sorted(pads.items(), key=lambda item: item[1]):
+        match = SUPPLY.fullmatch(pad)
+        if match:
+            supplies.setdefault(match.group(1).upper(), []).append(number)
+    for name, supply_numbers in supplies.items():
+        numbers[name] = dict(enumerate(supply_numbers))
+        ports.append((name, "linkage", len(supply_numbers)))
+    mapped = sorted(number for port in numbers.values() for number in port.values())
+    if mapped != sorted(pads.values()):
+        unknown = sorted(set(pads) - {pad for pad in pads if pads[pad] in mapped})
+        raise SystemExit(f"{PADRING}: pads without a port: {' '.join(unknown)}")
+    for name, _, width in ports:
+        if sorted(numbers[name]) != ([None] if width == 1 and None in numbers[name] else list(range(width))):
+            raise SystemExit(f"{TABLE}: port {name} has a cell for some of its bits only")
+
+    name_width = max(len(name) for name, _, _ in ports)
+    declarations = []
+    for position, (name, direction, width) in enumerate(ports):
+        kind = "bit" if None in numbers[name] else f"bit_vector (0 to {width - 1})"
+        end = ";" if position < len(ports) - 1 else ""
+        declarations.append(f"    {name:<{name_width}} : {direction:<7} {kind}{end}")
+
+    pin_map = []
+    for position, (name, _, _) in enumerate(ports):
+        end = ", " if position < len(ports) - 1 else ""
+        if None in numbers[name]:
+            pin_map.append(f"{name}:{numbers[name][None]}{end}")
+        else:
+            pin_map.append(f"{name}:({', '.join(str(numbers[name][index]) for index in sorted(numbers[name]))}){end}")
+
+    used = {code for _, codes in INSTRUCTIONS for code in codes}
+    bypass = ["1111"] + [format(code, "04b") for code in range(2 ** IR_LENGTH - 1) if format(code, "04b") not in used]
+    opcodes = [f"{name} ({', '.join(codes)}), " for name, codes in INSTRUCTIONS]
+    opcodes.append(f"BYPASS ({', '.join(bypass)})")
+
+    idcode = format(IDCODE, "032b")
+    register = []
+    for cell in sorted(cells, key=lambda cell: cell["bit"]):
+        cell_type, function = CELL_TYPES[cell["cell"]]
+        end = ", " if cell["bit"] < len(cells) - 1 else ""
+        register.append(f"{cell['bit']} ({cell_type}, {bsdl_name(cell)}, {function}, X){end}")
+
+    lines = [
+        f"-- generated by flow/boundary.py from {TABLE} and {PADRING}, do not edit",
+        f"entity {ENTITY} is",
+        "",
+        '  generic (PHYSICAL_PIN_MAP : string := "BOND_PADS");',
+        "",
+        "  port (",
+        *declarations,
+        "  );",
+        "",
+        "  use STD_1149_1_2001.all;",
+        "",
+        f'  attribute COMPONENT_CONFORMANCE of {ENTITY} : entity is "STD_1149_1_2001";',
+        f"  attribute PIN_MAP of {ENTITY} : entity is PHYSICAL_PIN_MAP;",
+        "",
+        "  -- the die is bonded without a package, so each pin is a bond pad, numbered as in the pinout table",
+        "  constant BOND_PADS : PIN_MAP_STRING :=",
+        *quoted_lines(pin_map),
+        "",
+        "  attribute TAP_SCAN_IN of tdi : signal is true;",
+        "  attribute TAP_SCAN_OUT of tdo : signal is true;",
+        "  attribute TAP_SCAN_MODE of tms : signal is true;",
+        "  attribute TAP_SCAN_RESET of trst_n : signal is true;",
+        f"  attribute TAP_SCAN_CLOCK of tck : signal is ({TCK_MAX_MHZ:.1f}e6, BOTH);",
+        "",
+        f"  attribute INSTRUCTION_LENGTH of {ENTITY} : entity is {IR_LENGTH};",
+        f"  attribute INSTRUCTION_OPCODE of {ENTITY} : entity is",
+        *quoted_lines(opcodes),
+        f'  attribute INSTRUCTION_CAPTURE of {ENTITY} : entity is "{IR_CAPTURE}";',
+        f'  attribute INSTRUCTION_PRIVATE of {ENTITY} : entity is "{", ".join(PRIVATE)}";',
+        "",
+        f"  attribute IDCODE_REGISTER of {ENTITY} : entity is",
+        f'    "{idcode[0:4]}" &  -- version',
+        f'    "{idcode[4:20]}" &  -- part number',
+        f'    "{idcode[20:31]}" &  -- manufacturer',
+        f'    "{idcode[31]}";',
+        "",
+        f"  attribute REGISTER_ACCESS of {ENTITY} : entity is",
+        *quoted_lines([
+            "BOUNDARY (SAMPLE, PRELOAD, EXTEST), ",
+            "BYPASS (CLAMP, BYPASS, SCAN), ",
+            "DEVICE_ID (IDCODE), ",
+            f"MBIST_DATA[{MBIST_LENGTH}] (MBIST)",
+        ]),
+        "",
+        f"  attribute BOUNDARY_LENGTH of {ENTITY} : entity is {len(cells)};",
+        f"  attribute BOUNDARY_REGISTER of {ENTITY} : entity is",
+        "    -- num cell port function safe",
+        *quoted_lines(register),
+        "",
+        f"  attribute DESIGN_WARNING of {ENTITY} : entity is",
+        # no hyphen in the text, because the BSDL parser of make signoff takes the strings apart into tokens
+        *quoted_lines([
+            "The input pads have no internal pull resistors, so the board must pull tms and tdi up ",
+            "and trst_n down. HIGHZ is not offered because every system output pad is always driven. ",
+            "The core state is undefined after EXTEST or CLAMP, and rst_n must be pulsed before the next burst.",
+        ]),
+        "",
+        f"end {ENTITY};",
+        "",
+    ]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("what", choices=["rtl"])
+    parser.add_argument("what", choices=["rtl", "bsdl"])
     parser.add_argument("--check", action="store_true", help="compare with the committed file instead of writing it")
+    parser.add_argument("--out", type=Path, help="write here instead of the committed file")
     args = parser.parse_args()
     cells = read_table(TABLE)
-    text = write_rtl(cells)
-    target = RTL
+    if args.what == "rtl":
+        text = write_rtl(cells)
+        target = RTL
+    else:
+        text = write_bsdl(cells, read_pad_order(PADRING))
+        target = BSDL
+    if args.out:
+        target = args.out
     if args.check:
         if not target.exists() or target.read_text() != text:
             print(f"{target} differs from what {TABLE} generates")
             return 1
         print(f"{target} matches {TABLE}")
         return 0
+    target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
     print(f"wrote {target}")
     return 0

@@ -164,6 +164,29 @@ foreach {name cells} [list "sample registers" [dict values $sample_flops] "outpu
     }
 }
 
+# every clk sink by name, and the boundary cell that observes in_clk, which must hang on the pad's own net ahead
+# of the root buffer and clock no flop of clk
+set sink_file $reports/check_clock_sinks.txt
+set handle [open $sink_file w]
+puts $handle [format "%-64s %8s" "clk sink" "ns"]
+foreach pin [concat $flop_pins $macro_pins [list $out_clk_pin]] value [concat $flops $macros [list $out_clk]] {
+    puts $handle [format "%-64s %8.3f" [get_full_name $pin] $value]
+}
+close $handle
+set block [ord::get_db_block]
+set pad_net [[[$block findInst u_pad_in_clk] findITerm p2c] getNet]
+set observing {}
+foreach iterm [$pad_net getITerms] {
+    if {[string match u_boundary.u_in_clk.* [[$iterm getInst] getName]]} {
+        lappend observing [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set stray [lsearch -all -inline [lmap pin $flop_pins {get_full_name $pin}] u_boundary.*]
+result "observer" [expr {[llength $observing] > 0 && [llength $stray] == 0}] \
+    [format "in_clk pad net %s feeds %s, %d boundary flops among the %d clk sinks (%s)" [$pad_net getName] \
+    [expr {[llength $observing] ? [join $observing ", "] : "no boundary cell"}] [llength $stray] \
+    [expr {[llength $flop_pins] + [llength $macro_pins] + 1}] [file tail $sink_file]]
+
 # arrivals without the derate
 unset_timing_derate
 sta::find_timing

@@ -227,11 +227,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
             break
         }
     }
+    # the scan multiplexer drives the core input of the pad's boundary multiplexer
     set end ""
     foreach iterm [sinks $net] {
         set inst [$iterm getInst]
-        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
-            foreach pad_iterm [sinks [[$inst findITerm X] getNet]] {
+        if {![string match sg13g2_mux2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A1"} continue
+        foreach load [sinks [[$inst findITerm X] getNet]] {
+            set boundary [$load getInst]
+            if {[[$load getMTerm] getName] eq "c2p"} {
+                lappend chain_problems "chain $chain bypasses the boundary multiplexer of [$boundary getName]"
+            }
+            if {![string match u_boundary.*.u_mux.u_cell [$boundary getName]] || [[$load getMTerm] getName] ne "A0"} continue
+            foreach pad_iterm [sinks [[$boundary findITerm X] getNet]] {
                 if {[[$pad_iterm getMTerm] getName] eq "c2p"} {
                     set end [[$pad_iterm getInst] getName]
                 }
@@ -286,6 +293,7 @@ set free_regions {packer}
 set region_problems {}
 set shares {}
 foreach region [$block getRegions] {
+    if {[string match boundary_* [$region getName]]} continue
     set box [lindex [$region getBoundaries] 0]
     set inside 0
     set members [$region getRegionInsts]
@@ -309,6 +317,92 @@ if {[llength $shares] == 0} {
 result "unit regions" [expr {[llength $region_problems] == 0}] [expr {[llength $region_problems] ? [join $region_problems "; "] : \
     [format "%d fenced units, %.1f%% to %.1f%% inside (at least %.0f%%)" [llength $shares] [tcl::mathfunc::min {*}$shares] \
     [tcl::mathfunc::max {*}$shares] $region_share]}]
+
+# boundary cells. Every cell of a pad's boundary cell lies in the pad's region, and the region lies along the
+# core edge that faces the pad, within 120 um of the pad along the edge and 50 um of the edge inwards.
+set reach_along 120.0
+set reach_in 50.0
+set boundary_problems {}
+set boundary_pads {}
+set handle [open rtl/boundary_cells.csv]
+gets $handle
+while {[gets $handle line] >= 0} {
+    if {[string trim $line] ne ""} {
+        lappend boundary_pads [lindex [split [string trim $line] ,] 2]
+    }
+}
+close $handle
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_boundary\.u_([^.]+)\.} [$inst getName] -> port]} {
+        dict lappend members u_pad_$port $inst
+    }
+}
+set boundary_cells 0
+set boundary_gaps {}
+set mux_distances {}
+foreach pad_name $boundary_pads {
+    set pad [$block findInst $pad_name]
+    set region [$block findRegion boundary_[string range $pad_name 6 end]]
+    if {$pad eq "NULL" || $region eq "NULL" || ![dict exists $members $pad_name]} {
+        lappend boundary_problems "$pad_name has no pad, region or cells"
+        continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lassign [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]] x0 y0 x1 y1
+    set outside {}
+    foreach inst [dict get $members $pad_name] {
+        lassign [centre $inst] x y
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            lappend outside [$inst getName]
+        }
+        incr boundary_cells
+    }
+    if {[llength $outside]} {
+        lappend boundary_problems "[llength $outside] cells of $pad_name outside its region, first [lindex $outside 0]"
+    }
+    set region_members [llength [$region getRegionInsts]]
+    if {$region_members < [llength [dict get $members $pad_name]]} {
+        lappend boundary_problems "region of $pad_name holds $region_members of [llength [dict get $members $pad_name]] cells"
+    }
+
+    # the core edge that faces the pad, and the region's distance from the pad along it and from it inwards
+    lassign [centre $pad] pad_x pad_y
+    set core_x0 [expr {[$core xMin] / $dbu}]
+    set core_y0 [expr {[$core yMin] / $dbu}]
+    set core_x1 [expr {[$core xMax] / $dbu}]
+    set core_y1 [expr {[$core yMax] / $dbu}]
+    set size [expr {[$die dx] / $dbu}]
+    set distances [list [list west $pad_x] [list east [expr {$size - $pad_x}]] [list south $pad_y] [list north [expr {$size - $pad_y}]]]
+    switch [lindex [lsort -real -index 1 $distances] 0 0] {
+        west { lassign [list [expr {$x0 - $core_x0}] $pad_y $y0 $y1] inwards along low high }
+        east { lassign [list [expr {$core_x1 - $x1}] $pad_y $y0 $y1] inwards along low high }
+        north { lassign [list [expr {$core_y1 - $y1}] $pad_x $x0 $x1] inwards along low high }
+        south { lassign [list [expr {$y0 - $core_y0}] $pad_x $x0 $x1] inwards along low high }
+    }
+    set gap [expr {$along < $low ? $low - $along : ($along > $high ? $along - $high : 0.0)}]
+    lappend boundary_gaps $gap
+    if {$gap > $reach_along || $inwards > $reach_in} {
+        lappend boundary_problems [format "region of %s is %.0f um from the pad along the edge and %.0f um in" $pad_name $gap $inwards]
+    }
+
+    set mux [$block findInst u_boundary.u_[string range $pad_name 6 end].u_mux.u_cell]
+    if {$mux ne "NULL"} {
+        lassign [centre $mux] mux_x mux_y
+        lassign [[$pad findITerm c2p] getAvgXY] found pin_x pin_y
+        lappend mux_distances [expr {abs($mux_x - $pin_x / $dbu) + abs($mux_y - $pin_y / $dbu)}]
+    }
+}
+if {[llength $boundary_pads] != 43 || $boundary_cells != [::tcl::mathop::+ {*}[lmap cells [dict values $members] {llength $cells}]]} {
+    lappend boundary_problems "[llength $boundary_pads] pads in rtl/boundary_cells.csv and $boundary_cells of the boundary cells checked"
+}
+result "boundary cells" [expr {[llength $boundary_problems] == 0}] [expr {[llength $boundary_problems] ? [join [lrange $boundary_problems 0 4] "; "] : \
+    [format "%d cells of %d pads in their regions, up to %.0f um from the pad along the edge" $boundary_cells \
+    [llength $boundary_pads] [tcl::mathfunc::max {*}$boundary_gaps]]}]
+if {[llength $mux_distances]} {
+    lappend lines [format "note %d boundary multiplexers, %.0f to %.0f um from their pad inputs (Manhattan)" [llength $mux_distances] \
+        [tcl::mathfunc::min {*}$mux_distances] [tcl::mathfunc::max {*}$mux_distances]]
+}
 
 set handle [open $reports/check_floorplan.txt w]
 puts $handle "database $database"

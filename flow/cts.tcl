@@ -11,9 +11,27 @@ unset_case_analysis [get_ports test_mode]
 set_max_fanout 8 [current_design]
 repair_design
 
-# the out_clk pad would pull the root net across the die, so it joins the packer branch after the tree
-set out_clk_pin [[$block findInst u_pad_out_clk] findITerm c2p]
+# the out_clk boundary multiplexer would pull the root net across the die, so its core input joins the packer
+# branch after the tree
+set out_clk_pin [[$block findInst u_boundary.u_out_clk.u_mux.u_cell] findITerm A0]
 $out_clk_pin disconnect
+
+# the boundary cells that observe in_clk and spi_sck, and the capture of out_clk, are no sinks of the trees;
+# they leave the pad nets now and come back to them, ahead of every tree buffer, once the trees are built
+set observers {}
+foreach pad {u_pad_in_clk u_pad_spi_sck} {
+    foreach iterm [[[[$block findInst $pad] findITerm p2c] getNet] getITerms] {
+        if {[string match u_boundary.* [[$iterm getInst] getName]]} {
+            lappend observers $iterm $pad
+        }
+    }
+}
+if {[llength $observers] != 6} {
+    error "found [expr {[llength $observers] / 2}] boundary pins on the clock pad nets, expected 3"
+}
+foreach {iterm pad} $observers {
+    $iterm disconnect
+}
 
 # a buf_16 after the driver of a net, which keeps its loads and its name
 proc buffer_after_driver {net name x y} {
@@ -30,9 +48,11 @@ proc buffer_after_driver {net name x y} {
     $buffer setPlacementStatus PLACED
 }
 
-# root buffer at the core edge beside the in_clk pad, since the pad drives a long wire slowly
+# root buffer beside the in_clk pad, just beyond the boundary cell's region, since the pad drives a long wire
+# slowly
 lassign [[[$block findInst u_pad_in_clk] findITerm p2c] getAvgXY] found pad_x pad_y
-buffer_after_driver [$block findNet clk] clkbuf_root [expr {[[$block getCoreArea] xMin] + 5 * $dbu}] $pad_y
+set observer_region [lindex [[$block findRegion boundary_in_clk] getBoundaries] 0]
+buffer_after_driver [$block findNet clk] clkbuf_root [expr {[$observer_region xMax] + 5 * $dbu}] $pad_y
 
 # clock gates beside their loads, each with a buffer on its output, because slgcp_1 has a weak drive
 set gates {}
@@ -112,6 +132,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$split buffers share out wide clock nets"
+
+foreach {iterm pad} $observers {
+    $iterm connect [[[$block findInst $pad] findITerm p2c] getNet]
+}
 detailed_placement
 global_connect
 
@@ -157,9 +181,9 @@ proc tree_sinks {net} {
 }
 
 # delay cells ahead of a pin, on the net that feeds it
-proc delay_ahead {pin count name} {
+proc delay_ahead {pin count name {cell sg13g2_dlygate4sd3_1}} {
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
             -buffer_name ${name}_$index -net_name ${name}_net_$index
     }
     estimate_parasitics -placement
@@ -185,10 +209,14 @@ puts [format "ungated flops from %.3f to %.3f ns with %d delay cells" $ungated_s
 delay_ahead u_core.u_cg_mbist.u_gate/CLK 1 clkdly_mbist
 
 # out_clk leaves ahead of the packer gate, but the soft data still needs delay after its registers to hold
-# at the fast corner, where the pad rises slower than it falls
+# at the fast corner, where the pad rises slower than it falls. The delay goes ahead of the boundary
+# multiplexer, so that the update path of boundary test holds none of it. The sign-off gives out_clk no
+# pessimism credit through its own multiplexer, 0.13 ns, so a dlygate4sd2 follows the dlygate4sd3, which took
+# the hold slack without that credit from 0.07 to 0.21 ns after the tree, for 0.3 ns of setup at the slow corner.
 foreach port [get_ports {out_soft[*] out_valid}] {
     set name [string map {[ _ ] {}} [get_full_name $port]]
-    delay_ahead u_pad_$name/c2p 1 dly_$name
+    delay_ahead u_boundary.u_$name.u_mux.u_cell/A0 1 dly_$name
+    delay_ahead u_boundary.u_$name.u_mux.u_cell/A0 1 dly_${name}_short sg13g2_dlygate4sd2_1
 }
 
 detailed_placement
@@ -203,9 +231,83 @@ proc report_tree {file} {
         [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] [mean $flops]]
     puts $handle [format "%-12s %5d %7.3f %7.3f %7.3f" "sram clocks" [llength $macros] \
         [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] [mean $macros]]
-    puts $handle [format "sram lead %.3f ns, out_clk pad %.3f ns" [expr {[mean $flops] - [mean $macros]}] \
+    puts $handle [format "sram lead %.3f ns, out_clk multiplexer %.3f ns, out_clk pad %.3f ns" \
+        [expr {[mean $flops] - [mean $macros]}] [clock_arrival [get_pins u_boundary.u_out_clk.u_mux.u_cell/A0] max] \
         [clock_arrival [get_pins u_pad_out_clk/c2p] max]]
     close $handle
+    puts [exec cat $file]
+}
+
+# every pin that a clock pad's net reaches, through tree buffers, inverters, delay cells and clock gates, with the
+# net it hangs on
+proc tree_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output ""
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_buf_* - sg13g2_dlygate* { set output X }
+            sg13g2_inv_* { set output Y }
+            sg13g2_slgcp_* { if {[[$iterm getMTerm] getName] eq "CLK"} { set output GCLK } }
+        }
+        if {$output ne "" && ![string match u_boundary.* [$inst getName]] && [[$inst findITerm $output] getNet] ne "NULL"} {
+            set found [concat $found [tree_loads [[$inst findITerm $output] getNet]]]
+        } else {
+            lappend found [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName]]
+        }
+    }
+    return $found
+}
+
+# clk and sck loads by net. The observing boundary cells must hang on their pad's own net, ahead of every tree
+# buffer, and the only boundary pin in a tree is the core input of the out_clk multiplexer.
+proc report_clock_loads {file} {
+    set block [ord::get_db_block]
+    set handle [open $file w]
+    set problems {}
+    foreach {pad observer} {u_pad_in_clk u_boundary.u_in_clk u_pad_spi_sck u_boundary.u_spi_sck} {
+        set pad_net [[[$block findInst $pad] findITerm p2c] getNet]
+        set loads [lsort -index 0 [tree_loads $pad_net]]
+        set in_tree 0
+        foreach load $loads {
+            lassign $load pin net
+            if {$net ne [$pad_net getName]} {
+                incr in_tree
+                if {[string match u_boundary.* $pin] && $pin ne "u_boundary.u_out_clk.u_mux.u_cell/A0"} {
+                    lappend problems "$pin is in the tree of $pad"
+                }
+            }
+        }
+        set observing [lsearch -all -inline -index 0 $loads $observer.*]
+        if {[llength $observing] == 0} {
+            lappend problems "$observer is not on the net of $pad"
+        }
+        foreach load $observing {
+            if {[lindex $load 1] ne [$pad_net getName]} {
+                lappend problems "[lindex $load 0] is behind the tree of $pad"
+            }
+        }
+        puts $handle "$pad drives [$pad_net getName], which reaches [llength $loads] pins, $in_tree of them below a tree buffer"
+        foreach load $loads {
+            puts $handle [format "  %-60s %s" {*}$load]
+        }
+    }
+    close $handle
+    if {[llength $problems]} {
+        error "clock loads: [join [lrange $problems 0 4] {; }]"
+    }
+}
+
+# tck reaches the TAP and the 43 boundary cells around the pad ring
+proc report_tck {file} {
+    set pins [all_registers -clock [get_clocks tck] -clock_pins]
+    set boundary [llength [lsearch -all [lmap pin $pins {get_full_name $pin}] u_boundary.*]]
+    set handle [open $file w]
+    puts $handle "tck register clocks [llength $pins], $boundary of them in the boundary cells"
+    close $handle
+    # the latency report gives the skew of each edge pair, since report_clock_skew stops on -clocks in this release
+    report_clock_latency -clocks [get_clocks tck] -digits 3 >> $file
     puts [exec cat $file]
 }
 
@@ -245,6 +347,8 @@ estimate_parasitics -placement
 report_tree $reports/cts_tree.txt
 report_slack $reports/cts_slack.txt
 report_clock_skew -digits 3 > $reports/cts_skew.txt
+report_clock_loads $reports/cts_clock_loads.txt
+report_tck $reports/cts_tck.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout slew capacitance} \
     -format full_clock_expanded -digits 3 > $reports/cts_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout slew capacitance} \

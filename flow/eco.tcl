@@ -38,10 +38,11 @@ remove_fillers
 global_route -start_incremental
 
 # repair on the routed parasitics at sign-off's corner spread, since the finish stage's extraction read up to
-# 0.5 ns more setup slack than sign-off did, and left slews of 3.5 ns on nets that the router had lengthened
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/objects/5_2_route_$corner.spef
-}
+# 0.5 ns more setup slack than sign-off did, and left slews of 3.5 ns on nets that the router had lengthened.
+# Setup is repaired on the slow extraction with the fill, and hold on the fast extraction without it, as the
+# sign-off times hold, because the fill as grounded metal slows the short paths and flattered hold by 0.02 ns.
+read_spef -corner slow $build/objects/5_2_route_slow.spef
+read_spef -corner fast $build/objects/5_2_route_fast_unfilled.spef
 # the reset trees below the rst_n pad and the reset synchronizer are built of single-drive buffers, whose slews
 # reached 1.5 ns with the fill and took 1.2 ns of the reset's bound in shift mode, which this session does not time;
 # each of their buffers with an output slew over 0.5 ns becomes a sg13g2_buf_4
@@ -81,11 +82,19 @@ set_false_path -to $soft_outputs
 # repair (a sg13g2_nand3_1 into 600 um of lane 1 went from 0.146 to 0.185 pF and 2.5 ns of slew), so this
 # session's repair holds every slew to a tenth of the period
 set_max_transition 1.0 [current_design]
+set hold_margin 0.05
+set handle [open $reports/eco_repair.txt w]
+puts $handle "setup on [file tail $build/objects/5_2_route_slow.spef], hold on [file tail $build/objects/5_2_route_fast_unfilled.spef]"
+puts $handle [format "hold target %.3f ns at the fast corner" $hold_margin]
+puts $handle [format "before  slow setup %7.3f  fast hold %7.3f ns" [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 repair_design
 # the margin covers what the edits below and the rerouting of their nets took from the repaired paths (0.4 ns on
 # lane 1's derotator products); pin swaps would reroute long nets for little gain
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+puts $handle [format "after   slow setup %7.3f  fast hold %7.3f ns" [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+close $handle
+puts [exec cat $reports/eco_repair.txt]
 unset_path_exceptions -to $soft_outputs
 
 # one buffer a pin, placed just outside the macro's pin edge

@@ -3,12 +3,23 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 
 # routed parasitics for each corner as the sign-off extracts them (the kit's rules and cut resistances, capacitance
-# 1.12 and 0.88 times), for this session and for the repair of eco.tcl; the metal fill of the routed layout is
-# added as grounded metal, since the fill coupling took up to 0.5 ns of setup slack from the broadcast nets
+# 1.12 and 0.88 times), for this session and for the repair of eco.tcl
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# the fast corner without fill first, as the sign-off times hold, because the fill only adds capacitance and
+# so flatters hold
+extract_parasitics -ext_model_file $rules
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+write_spef $build/objects/5_2_route_fast_unfilled.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {1.0 / 0.88}] -gndc_factor [expr {1.0 / 0.88}]
+
+# then both corners with the metal fill of the routed layout as grounded metal, since the fill coupling took up
+# to 0.5 ns of setup slack from the broadcast nets
 set fill_net [odb::dbNet_create $block clary_bdm_fill]
 $fill_net setSigType GROUND
 $fill_net setSpecial
@@ -27,8 +38,7 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "$fill_boxes fill boxes on the grounded net clary_bdm_fill"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 foreach {corner factor} {slow 1.12 fast 0.88} {
     adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $build/objects/5_2_route_$corner.spef

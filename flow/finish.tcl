@@ -14,7 +14,8 @@ exec python3 flow/merge_gds.py $final/clary_bdm.def $final/clary_bdm_unfilled.gd
 # seal ring and fill, with the kit's seal ring cell, which needs its klayout setup
 exec env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
     -r flow/seal_fill.py -rd gds_in=$final/clary_bdm_unfilled.gds -rd gds_out=$final/clary_bdm.gds >@ stdout 2>@ stderr
-exec python3 flow/layout_image.py $final/clary_bdm.def $final/clary_bdm.png >@ stdout 2>@ stderr
+exec python3 flow/layout_image.py $final/clary_bdm.def $final/clary_bdm.png --boundary $final/clary_bdm_boundary.png \
+    >@ stdout 2>@ stderr
 
 # parasitics of the routed wires for both corners
 define_process_corner -ext_model_index 0 X

@@ -7,12 +7,56 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# a group in every recorded region, as a fence for this stage only. The packer stays free, because its band is so
-# sparse that its fence ends at the initial placement, away from the output pads.
+# boundary cells on the rows of their regions, each on the row with the most room left, and fixed there for the
+# rest of the flow. A fence of a few cells made the global placer diverge in it and stop every region early, at
+# 0.7 overflow in the rest of the core, and the legalizer crashed on fences by the core edge (DPL in prePlace).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set boundary_cells {}
+foreach region [$block getRegions] {
+    if {![string match boundary_* [$region getName]]} continue
+    set box [lindex [$region getBoundaries] 0]
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax] &&
+            [$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]} {
+            set origin [lindex [$row getOrigin] 0]
+            set left [expr {$origin + (max([$box xMin], [$row_box xMin]) - $origin + 2 * $site_width - 1) / $site_width * $site_width}]
+            lappend rows [list $row $left [expr {min([$box xMax], [$row_box xMax]) - $site_width}]]
+        }
+    }
+    set cells [lsort -integer -decreasing -index 1 [lmap inst [$region getRegionInsts] {
+        list $inst [[$inst getMaster] getWidth]
+    }]]
+    foreach entry $cells {
+        lassign $entry inst width
+        set best -1
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            lassign [lindex $rows $index] row left right
+            if {$left + $width <= $right && ($best < 0 || $right - $left > $room)} {
+                set best $index
+                set room [expr {$right - $left}]
+            }
+        }
+        if {$best < 0} {
+            error "the cells of region [$region getName] do not fit on its rows"
+        }
+        lassign [lindex $rows $best] row left right
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend boundary_cells $inst
+        lset rows $best 1 [expr {$left + $width + 2 * $site_width}]
+    }
+}
+puts "[llength $boundary_cells] boundary cells placed in their regions"
+
+# a group in every other recorded region, as a fence for this stage only. The packer stays free, because its band
+# is so sparse that its fence ends at the initial placement, away from the output pads.
 set free_units {packer}
 set fences [dict create]
 foreach region [$block getRegions] {
-    if {[$region getName] in $free_units} continue
+    if {[$region getName] in $free_units || [string match boundary_* [$region getName]]} continue
     set group [odb::dbGroup_create $region [$region getName]]
     foreach inst [$region getRegionInsts] {
         $group addInst $inst
@@ -77,8 +121,13 @@ set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed $inst 1
 }
+# the sram read nets are held, because their registers move to the macro pins below, and a register that this
+# pass leaves far from its macro would otherwise get a buffer between them
 estimate_parasitics -placement
+set read_nets [get_nets -of_objects [get_pins *.u_macro/A_DOUT*]]
+set_dont_touch $read_nets
 repair_design
+unset_dont_touch $read_nets
 set buffers {}
 foreach inst [$block getInsts] {
     if {![dict exists $placed $inst]} {

@@ -39,6 +39,7 @@ close $handle
 report_path_depths $reports/place_depths.txt 40
 
 write_def $build/3_2_place.def
-exec python3 flow/layout_image.py $build/3_2_place.def $build/3_2_place.png >@ stdout 2>@ stderr
+exec python3 flow/layout_image.py $build/3_2_place.def $build/3_2_place.png --boundary $build/3_2_place_boundary.png \
+    >@ stdout 2>@ stderr
 
 save_stage 3_2_place

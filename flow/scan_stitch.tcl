@@ -92,21 +92,32 @@ foreach chain_entry $chains band {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
         set previous [output_net $flop]
     }
 
-    # the chain end takes over the pad while scan is selected
+    # the chain end takes over the core's value ahead of the boundary multiplexer, which shift mode holds on
+    # the core side, and the scan multiplexer starts beside the boundary cell's region, towards the core
     set pad [$block findInst $sink]
-    set pad_input [$pad findITerm c2p]
-    set functional [$pad_input getNet]
+    set boundary_name u_boundary.u_[string range $sink 6 end].u_mux.u_cell
+    set boundary_mux [$block findInst $boundary_name]
+    if {$boundary_mux eq "NULL"} {
+        error "boundary multiplexer $boundary_name not found"
+    }
+    set core_input [$boundary_mux findITerm A0]
+    set functional [$core_input getNet]
     set selected [odb::dbNet_create $block u_core.scan_out_$chain]
     set mux [odb::dbInst_create $block [$db findMaster sg13g2_mux2_1] u_core.u_scan_mux_$chain]
     [$mux findITerm A0] connect $functional
     [$mux findITerm A1] connect $previous
     [$mux findITerm S] connect $scan_select
-    $pad_input disconnect
-    $pad_input connect $selected
+    $core_input disconnect
+    $core_input connect $selected
     [$mux findITerm X] connect $selected
+    set region [$block findRegion boundary_[string range $sink 6 end]]
+    if {$region eq "NULL"} {
+        error "no boundary region for $sink"
+    }
+    set area [lindex [$region getBoundaries] 0]
     set core [$block getCoreArea]
     set mux_y [expr {max([$core yMin], min([$core yMax] - 10000, [lindex [centre $pad] 1]))}]
-    $mux setLocation [expr {[$core xMax] - 20 * [$block getDbUnitsPerMicron]}] $mux_y
+    $mux setLocation [expr {[$area xMin] - 10 * [$block getDbUnitsPerMicron]}] $mux_y
     $mux setPlacementStatus PLACED
 
     puts $handle [format "chain %2d %-16s %-20s %5d flops  first %s  last %s" $chain $source $sink [llength $members] \

@@ -22,6 +22,10 @@ sdc = ["constraints/clary_bdm_shift.sdc"]
 name = "bist"
 sdc = ["constraints/clary_bdm_bist.sdc"]
 
+[[mode]]
+name = "extest"
+sdc = ["constraints/clary_bdm_extest.sdc"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -71,6 +75,40 @@ scheme = "qualified"
 from = ["u_core.u_mbist.bist_fail[*]_reg"]
 reason = "fail bits held in CLK; the TAP captures them only with the synchronized done bit"
 
+# boundary-scan captures: the boundary register samples in Capture-DR on TCK and shifts the bits out over the
+# following TCK periods, which leaves a metastable capture more than a TCK period to settle
+[[crossing]]
+scheme = "static"
+from = ["in_i", "in_q", "in_valid", "spi_cs_n", "spi_mosi", "test_mode", "rst_n"]
+to = ["u_boundary.*"]
+modes = ["extest"]
+reason = "in boundary test the board's drivers change the system inputs in Update-DR, at least one and a half TCK periods before the next Capture-DR samples them"
+
+[[crossing]]
+scheme = "other"
+from = ["in_i", "in_q", "in_valid", "spi_cs_n", "spi_mosi"]
+to = ["u_core.*"]
+modes = ["extest"]
+reason = "while EXTEST or CLAMP holds the pads, the core runs on whatever reaches its inputs and its state is undefined; the host pulses rst_n after boundary test and before the next burst"
+
+[[crossing]]
+scheme = "other"
+from = ["in_i", "in_q", "in_valid", "spi_cs_n", "spi_mosi"]
+to = ["u_boundary.*"]
+reason = "SAMPLE/PRELOAD and EXTEST capture the clocked data pads on TCK; the captures keep the ports' setup and hold against the clk and sck edges, and a capture while a pin changes may read either value"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_packer.out_soft[*]_reg", "u_core.u_packer.out_valid_reg", "u_core.u_regs.irq_reg", "u_core.u_spi.spi_miso_reg"]
+to = ["u_boundary.*"]
+reason = "the output cells capture the core's CLK and SCK outputs on TCK, bounded to one CLK period with no hold check; a capture while an output changes may read either value"
+
+[[crossing]]
+scheme = "other"
+from = ["in_clk", "spi_sck", "rst_n"]
+to = ["u_boundary.*"]
+reason = "the cells of in_clk, spi_sck (ahead of their trees, out_clk's cell on the CLK net) and rst_n sample these pins on TCK, bounded to one CLK period with no hold check, so that a board test sees them toggle or hold"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
@@ -111,3 +149,22 @@ top = "clary_bdm_gating_tb"
 files = ["tests/gating/clary_bdm_gating_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
+
+# BSDL description, generated from the boundary cell table by make views and committed by make views-commit
+[[rebuilt]]
+committed = "views/clary_bdm.bsdl"
+built = "build/views/clary_bdm.bsdl"
+
+# boundary-scan runs of the main bench, kept here because the bench check allows twelve runs
+[[extra_bench]]
+top = "clary_bdm_tb"
+files = ["tb/clary_bdm_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bscan", "+test=sample_burst", "+test=bscan_modes"]
+
+# white-box bench of the pad multiplexer select, which func, shift and bist hold at 0 by case analysis
+[[extra_bench]]
+top = "clary_bdm_decode_tb"
+files = ["tests/bscan/clary_bdm_decode_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]

@@ -1,4 +1,4 @@
-# usage: FAULT=slow_root|ungated|no_macros|swapped_pads FAULT_SOURCE=X.odb FAULT_TARGET=Y.odb openroad -no_init -exit tests/chip/plant_fault.tcl
+# usage: FAULT=slow_root|ungated|no_macros|swapped_pads|observer_in_tree FAULT_SOURCE=X.odb FAULT_TARGET=Y.odb openroad -no_init -exit tests/chip/plant_fault.tcl
 read_db $::env(FAULT_SOURCE)
 set block [ord::get_db_block]
 
@@ -58,6 +58,16 @@ switch $::env(FAULT) {
                 $b setLocation $ax $ay
                 $a setPlacementStatus $status
                 $b setPlacementStatus $status
+            }
+        }
+    }
+    observer_in_tree {
+        # the in_clk boundary cell behind the root buffer, on the tree's root net
+        set root [[[instance clkbuf_root] findITerm X] getNet]
+        foreach iterm [[[[instance u_pad_in_clk] findITerm p2c] getNet] getITerms] {
+            if {[string match u_boundary.u_in_clk.* [[$iterm getInst] getName]]} {
+                $iterm disconnect
+                $iterm connect $root
             }
         }
     }

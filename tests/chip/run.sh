@@ -86,7 +86,7 @@ verdict() {
 
 cat "$out"/reports/check_clock.txt "$out"/reports/check_chip.txt "$out"/reports/check_pinout.txt 2>/dev/null
 echo
-verdict "clock insertion" $clock_status "$out/reports/check_clock.txt" "$out/check_clock.log" insertion
+verdict "clock insertion" $clock_status "$out/reports/check_clock.txt" "$out/check_clock.log" insertion observer
 verdict utilization $chip_status "$out/reports/check_chip.txt" "$out/check_chip.log" utilization "square core"
 verdict "clock gates" $chip_status "$out/reports/check_chip.txt" "$out/check_chip.log" "clock gates"
 log=$out/check_pinout.log

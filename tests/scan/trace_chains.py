@@ -51,18 +51,22 @@ def scan_loads(net, cells, loads, inverted=False, seen=None):
     return found
 
 
-# whether a net reaches the c2p pin of a pad, through buffers only
-def pad_driver(net, cells, loads, pad, seen=None):
+# whether a net reaches the c2p pin of a pad through buffers and the core input of the pad's boundary multiplexer
+def pad_driver(net, cells, loads, pad, seen=None, boundary=False):
     seen = set() if seen is None else seen
     if net in seen:
         return False
     seen.add(net)
+    boundary_mux = "u_boundary.u_%s.u_mux.u_cell" % pad[len("u_pad_"):]
     for name, pin in loads.get(net, []):
         master, pins = cells[name]
-        if name == pad and pin == "c2p":
+        if name == pad and pin == "c2p" and boundary:
             return True
         if re.match(r"sg13g2_(buf_|dlygate)", master) and pin == "A":
-            if pad_driver(pins.get("X", ""), cells, loads, pad, seen):
+            if pad_driver(pins.get("X", ""), cells, loads, pad, seen, boundary):
+                return True
+        if name == boundary_mux and pin == "A0" and not boundary:
+            if pad_driver(pins.get("X", ""), cells, loads, pad, seen, True):
                 return True
     return False
 
@@ -93,7 +97,7 @@ def trace(chain, cells, loads):
     if name != mux:
         return None, members, f"chain ends on {name}, not {mux}"
     if not pad_driver(cells[mux][1].get("X", ""), cells, loads, sink):
-        return None, members, f"{mux} does not drive {sink}"
+        return None, members, f"{mux} does not drive {sink} through the core input of its boundary multiplexer"
     return inverted, members, None
 
 

@@ -32,7 +32,7 @@ for tool in openroad iverilog vvp python3; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-vectors=(tap_idcode.vec tap_mbist.vec tap_scan.vec scan_flush.vec scan_capture.vec)
+vectors=(tap_idcode.vec tap_boundary.vec tap_mbist.vec tap_scan.vec scan_flush.vec scan_capture.vec)
 for file in "${vectors[@]}"; do
     [ -f "$tester/$file" ] || fail "missing $tester/$file, run tests/tester/run.sh first"
 done
@@ -105,6 +105,7 @@ for corner in $corners; do
     runs+=("$corner scan clary_bdm_scan_tb +chains=$out/chains.txt")
     runs+=("$corner mbist clary_bdm_mbist_tb")
     runs+=("$corner tap_idcode clary_bdm_vectors_tb +tap=$tester/tap_idcode.vec")
+    runs+=("$corner tap_boundary clary_bdm_vectors_tb +tap=$tester/tap_boundary.vec")
     runs+=("$corner tap_mbist clary_bdm_vectors_tb +tap=$tester/tap_mbist.vec")
     runs+=("$corner scan_flush clary_bdm_vectors_tb +tap=$tester/tap_scan.vec +scan=$tester/scan_flush.vec")
     runs+=("$corner scan_capture clary_bdm_vectors_tb +tap=$tester/tap_scan.vec +scan=$tester/scan_capture.vec")

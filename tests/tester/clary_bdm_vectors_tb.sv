@@ -55,6 +55,7 @@ module clary_bdm_vectors_tb;
   end
 
   task automatic stop_clock();
+    if (!free_clock) return;
     while (in_clk !== 1'b0) #(FREE_CLK_HALF_NS);
     free_clock = 1'b0;
     #(2 * FREE_CLK_HALF_NS);
@@ -79,6 +80,7 @@ module clary_bdm_vectors_tb;
     misses++;
     if (misses <= SHOWN_MISSES) begin
       if (kind == "tap") $display("MISS tap line %0d expected %c got %b", line, expected, value);
+      else if (kind == "pin") $display("MISS pin line %0d output %0d expected %c got %b", line, index, expected, value);
       else $display("MISS scan line %0d chain %0d expected %c got %b", line, index, expected, value);
     end
     return 1'b0;
@@ -90,24 +92,61 @@ module clary_bdm_vectors_tb;
     $fatal(1, "bit value %c", text);
   endfunction
 
-  // one line per tck cycle: drive at 0 ns, tck falls at 25 ns, strobe at 70 ns, tck rises at 75 ns
+  // system pins of the boundary file, in the order of its columns
+  wire [19:0] pins_out = {irq, spi_miso, out_clk, out_valid, out_soft};
+
+  task automatic drive_inputs(input string text);
+    logic [22:0] value;
+    for (int k = 0; k < 23; k++) value[k] = bit_of(text[k]);
+    in_i = value[7:0];
+    in_q = value[15:8];
+    in_valid = value[16];
+    in_clk = value[17];
+    spi_sck = value[18];
+    spi_cs_n = value[19];
+    spi_mosi = value[20];
+    test_mode = value[21];
+    rst_n = value[22];
+  endtask
+
+  // one line per tck cycle: drive at 0 ns, tck falls at 25 ns, strobe at 70 ns, tck rises at 75 ns; the column
+  // line of the boundary file names its format, which drives every system input and compares every output
   task automatic play_tap(input string path);
     int handle, fields, cycle, rst_value, trst_value, mode_value, tms_value, tdi_value;
-    string text, expected, state;
+    string text, expected, state, inputs, outputs;
+    bit boundary;
+    boundary = 1'b0;
     handle = $fopen(path, "r");
     if (handle == 0) $fatal(1, "cannot open %0s", path);
     while ($fgets(text, handle) > 0) begin
-      if (text.len() < 2 || text[0] == "#") continue;
-      fields = $sscanf(text, "%d %d %d %d %d %d %s %s", cycle, rst_value, trst_value, mode_value, tms_value,
-                       tdi_value, expected, state);
-      if (fields != 8 || expected.len() != 1 || cycle != lines) $fatal(1, "%0s: cannot read line '%0s'", path, text);
-      rst_n = rst_value[0];
+      if (text.len() < 2) continue;
+      if (text[0] == "#") begin
+        if (text.substr(0, 13) == "# cycle trst_n") begin
+          boundary = 1'b1;
+          stop_clock();
+        end
+        continue;
+      end
+      if (boundary) begin
+        fields = $sscanf(text, "%d %d %d %d %s %s %s %s", cycle, trst_value, tms_value, tdi_value, expected,
+                         inputs, outputs, state);
+        if (fields != 8 || expected.len() != 1 || inputs.len() != 23 || outputs.len() != 20 || cycle != lines)
+          $fatal(1, "%0s: cannot read line '%0s'", path, text);
+        drive_inputs(inputs);
+      end else begin
+        fields = $sscanf(text, "%d %d %d %d %d %d %s %s", cycle, rst_value, trst_value, mode_value, tms_value,
+                         tdi_value, expected, state);
+        if (fields != 8 || expected.len() != 1 || cycle != lines) $fatal(1, "%0s: cannot read line '%0s'", path, text);
+        rst_n = rst_value[0];
+        test_mode = mode_value[0];
+      end
       trst_n = trst_value[0];
-      test_mode = mode_value[0];
       tms = tms_value[0];
       tdi = tdi_value[0];
       #25 tck = 1'b0;
       #45 void'(expect_bit("tap", cycle, 0, expected[0], tdo));
+      if (boundary)
+        for (int k = 0; k < 20; k++) void'(expect_bit("pin", cycle, k, outputs[k], pins_out[k]));
       #5 tck = 1'b1;
       #25;
       lines++;

@@ -69,7 +69,7 @@ echo "written: $(ls "$out"/*.vec "$out"/scan_chains.txt | xargs -n 1 basename | 
 
 # every vector file on the routed netlist, with the flops behind any scan miss
 tests/tester/play.sh --netlist "$netlist" --out "$out/sim/routed" "idcode=$out/tap_idcode.vec" \
-    "mbist=$out/tap_mbist.vec" "flush=$out/tap_scan.vec,$out/scan_flush.vec" \
+    "boundary=$out/tap_boundary.vec" "mbist=$out/tap_mbist.vec" "flush=$out/tap_scan.vec,$out/scan_flush.vec" \
     "capture=$out/tap_scan.vec,$out/scan_capture.vec"
 status=$?
 python3 tests/tester/write_tester.py misses --out "$out" --log "$out/sim/routed/capture.log" | head -n 20

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import random
 import re
@@ -14,8 +15,20 @@ IR_MBIST = 0b0011
 IR_BYPASS = 0b1111
 IR_CAPTURE = 0b0001
 IR_LENGTH = 4
-IDCODE = 0x1B0D1001
+IDCODE = 0x2B0D1001
 MBIST_LENGTH = 10
+INSTRUCTIONS = {0b0001: "IDCODE", 0b0010: "SCAN", 0b0011: "MBIST", 0b0100: "SAMPLE", 0b0101: "CLAMP",
+                0b0110: "EXTEST"}
+IR_SAMPLE = 0b0100
+IR_CLAMP = 0b0101
+IR_EXTEST = 0b0110
+BOUNDARY_TABLE = "rtl/boundary_cells.csv"
+
+# pin columns of the boundary file, in the order that the vectors bench reads them
+INPUT_PINS = [f"in_i[{bit}]" for bit in range(8)] + [f"in_q[{bit}]" for bit in range(8)] + [
+    "in_valid", "in_clk", "spi_sck", "spi_cs_n", "spi_mosi", "test_mode", "rst_n"]
+OUTPUT_PINS = [f"out_soft[{bit}]" for bit in range(16)] + ["out_valid", "out_clk", "spi_miso", "irq"]
+IDLE_PINS = {pin: 0 for pin in INPUT_PINS} | {"spi_cs_n": 1, "test_mode": 1, "rst_n": 1}
 
 # march c- takes 10,240 clk cycles at 100 MHz after the run bit has crossed and the hold-off has passed,
 # and the wait below gives 12,000 cycles
@@ -88,15 +101,64 @@ def read_chains(netlist):
 
 
 class Tap:
-    def __init__(self):
+    def __init__(self, cells=None):
         self.state = "Test-Logic-Reset"
-        self.rst_n = 0
+        self.pins = dict(IDLE_PINS, rst_n=0)
         self.trst_n = 0
-        self.test_mode = 1
         self.lines = []
+        self.cells = cells
+        self.instruction = "IDCODE"
+        self.pending_instruction = "IDCODE"
+        self.held = {pin: 0 for pin in OUTPUT_PINS}
+        self.pending_held = None
+        self.core_known = False
+        self.toggle_clock = False
 
+    @property
+    def rst_n(self):
+        return self.pins["rst_n"]
+
+    @rst_n.setter
+    def rst_n(self, value):
+        self.pins["rst_n"] = value
+
+    @property
+    def test_mode(self):
+        return self.pins["test_mode"]
+
+    # what the core drives, as far as the interface defines it
+    def core_value(self, pin):
+        if pin == "out_clk":
+            return str(self.pins["in_clk"])
+        if not self.core_known or not self.pins["rst_n"] or pin.startswith("out_soft"):
+            return "X"
+        if pin == "spi_miso":
+            return "0" if self.pins["spi_cs_n"] else "X"
+        return "0"
+
+    def expected_pins(self):
+        if self.instruction in ("EXTEST", "CLAMP"):
+            return "".join(str(self.held[pin]) for pin in OUTPUT_PINS)
+        return "".join(self.core_value(pin) for pin in OUTPUT_PINS)
+
+    # the instruction changes and the update flops load on the falling tck edge, ahead of the strobe
     def step(self, tms, tdi=0, tdo="Z", comment=""):
-        self.lines.append((self.rst_n, self.trst_n, self.test_mode, tms, tdi, tdo, self.state, comment))
+        if not self.trst_n or self.state == "Test-Logic-Reset":
+            self.instruction = self.pending_instruction = "IDCODE"
+        if not self.trst_n:
+            self.held = {pin: 0 for pin in OUTPUT_PINS}
+        if self.state == "Update-IR":
+            self.instruction = self.pending_instruction
+            if self.instruction in ("EXTEST", "CLAMP"):
+                self.core_known = False
+        if self.state == "Update-DR" and self.instruction in ("SAMPLE", "EXTEST") and self.pending_held:
+            self.held = dict(self.pending_held)
+        if self.state == "Update-DR":
+            self.pending_held = None
+        if self.toggle_clock:
+            self.pins["in_clk"] ^= 1
+        self.lines.append((self.rst_n, self.trst_n, self.test_mode, tms, tdi, tdo, self.state, comment,
+                           "".join(str(self.pins[pin]) for pin in INPUT_PINS), self.expected_pins()))
         self.state = "Test-Logic-Reset" if not self.trst_n else NEXT_STATE[self.state][tms]
 
     def power_up(self, cycles=4):
@@ -106,6 +168,20 @@ class Tap:
             self.step(1, comment="rst_n and trst_n low" if cycle == 0 else "")
         self.rst_n = 1
         self.trst_n = 1
+        self.core_known = True
+
+    # rst_n low with in_clk toggling on every line, since the tck-domain files have no free-running clock
+    def core_reset(self, cycles, comment):
+        self.rst_n = 0
+        self.toggle_clock = True
+        for cycle in range(cycles):
+            self.step(0, comment=comment if cycle == 0 else "")
+        self.rst_n = 1
+        self.core_known = True
+        for cycle in range(4):
+            self.step(0, comment="in_clk running" if cycle == 0 else "")
+        self.toggle_clock = False
+        self.pins["in_clk"] = 0
 
     def reset(self):
         for cycle in range(5):
@@ -135,6 +211,7 @@ class Tap:
         self.step(1)
         self.step(0)
         self.step(0)
+        self.pending_instruction = INSTRUCTIONS.get(code, "BYPASS")
         self.shift(IR_LENGTH, bits(code, IR_LENGTH), bits(IR_CAPTURE, IR_LENGTH), comment)
 
     def dr_scan(self, length, tdi_bits, captured, comment):
@@ -143,7 +220,19 @@ class Tap:
         self.step(0)
         self.shift(length, tdi_bits, captured, comment)
 
-
+    # the boundary register with its capture from the pins as they stand, then the load for the update flops;
+    # extra bits in front of the load show the register length
+    def boundary_scan(self, load, comment, extra=()):
+        captured = []
+        for cell in self.cells:
+            if cell["cell"] == "output":
+                value = self.core_value(cell["port"])
+                captured.append(None if value == "X" else int(value))
+            else:
+                captured.append(self.pins[cell["port"]])
+        self.pending_held = {pin: load.get(pin, 0) for pin in OUTPUT_PINS}
+        self.dr_scan(len(self.cells), list(extra) + [load.get(cell["port"], 0) for cell in self.cells], captured,
+                     comment)
 def bits(value, count):
     return [(value >> index) & 1 for index in range(count)]
 
@@ -165,7 +254,7 @@ def write_tap(path, command, tap, notes):
     with open(path, "w") as handle:
         handle.write(header(command, TAP_TIMING + notes))
         handle.write("# cycle rst_n trst_n test_mode tms tdi tdo state comment\n")
-        for cycle, (rst_n, trst_n, test_mode, tms, tdi, tdo, state, comment) in enumerate(tap.lines):
+        for cycle, (rst_n, trst_n, test_mode, tms, tdi, tdo, state, comment, _, _) in enumerate(tap.lines):
             handle.write(f"{cycle:7d} {rst_n} {trst_n} {test_mode} {tms} {tdi} {tdo} {state:<16s} {comment}".rstrip()
                          + "\n")
 
@@ -181,6 +270,8 @@ def tap_idcode():
     tap.dr_scan(32, pattern + [0] * 32, bits(IDCODE, 32), "IDCODE again, then the 32 bits shifted in")
     tap.ir_scan(IR_BYPASS, "BYPASS instruction")
     tap.dr_scan(1, [1, 0, 1, 1, 0, 0, 1, 0], [0], "bypass captures 0 and delays tdi by one cycle")
+    tap.ir_scan(0b0000, "all-zeros code, also BYPASS")
+    tap.dr_scan(1, [0, 1, 1, 0, 1, 0, 0, 1], [0], "bypass again")
     tap.reset()
     return tap
 
@@ -209,6 +300,100 @@ def tap_scan():
     tap.ir_scan(IR_SCAN, "SCAN instruction")
     tap.idle(4, "scan selected, TCK may stop here")
     return tap
+
+
+def read_boundary_cells(path):
+    with open(path, newline="") as handle:
+        cells = sorted(({"bit": int(row["bit"]), "port": row["port"], "cell": row["cell"]}
+                        for row in csv.DictReader(handle)), key=lambda cell: cell["bit"])
+    if [cell["bit"] for cell in cells] != list(range(len(cells))):
+        raise SystemExit(f"{path}: bits are not 0 to {len(cells) - 1}")
+    inputs = sorted(cell["port"] for cell in cells if cell["cell"] != "output")
+    outputs = sorted(cell["port"] for cell in cells if cell["cell"] == "output")
+    if inputs != sorted(INPUT_PINS) or outputs != sorted(OUTPUT_PINS):
+        raise SystemExit(f"{path}: the cells are not those of the pin columns")
+    return cells
+
+
+def walking(pins):
+    patterns = []
+    for one in (1, 0):
+        for pin in pins:
+            patterns.append(({other: int(other == pin) ^ (1 - one) for other in pins},
+                             f"walking {'one' if one else 'zero'}, {pin} {one}"))
+    return patterns
+
+
+def tap_boundary(cells):
+    tap = Tap(cells)
+    tap.toggle_clock = True
+    tap.power_up(8)
+    tap.toggle_clock = False
+    tap.pins["in_clk"] = 0
+    tap.reset()
+    tap.idle(2)
+
+    # sample the pins in function, then preload the first output pattern
+    tap.ir_scan(IR_SAMPLE, "SAMPLE/PRELOAD instruction")
+    data = [pin for pin in INPUT_PINS if pin.startswith("in_i") or pin.startswith("in_q")] + ["in_valid", "spi_mosi"]
+    for phase in (0, 1):
+        for position, pin in enumerate(data):
+            tap.pins[pin] = (position + phase) % 2
+        tap.idle(2, f"data inputs {'1010' if phase else '0101'} from in_i[0]")
+        tap.boundary_scan({}, "sample, 43 cells, then 8 bits that come out as they went in",
+                          extra=[1, 1, 0, 1, 0, 0, 1, 0])
+    for pin in data:
+        tap.pins[pin] = 0
+    outputs = walking(OUTPUT_PINS)
+    tap.boundary_scan(outputs[0][0], f"preload {outputs[0][1]}")
+
+    # outputs walk with the inputs at 0, then the inputs walk with the outputs at 0
+    tap.ir_scan(IR_EXTEST, "EXTEST instruction, pins show the preload")
+    tap.pins = {pin: 0 for pin in INPUT_PINS}
+    for load, comment in outputs[1:]:
+        tap.idle(2)
+        tap.boundary_scan(load, f"load {comment}")
+    tap.idle(2)
+    tap.boundary_scan({}, "load 0 on every output")
+    inputs = walking(INPUT_PINS)
+    for pattern, comment in inputs:
+        tap.pins = dict(pattern)
+        tap.idle(2, f"apply {comment}")
+        tap.boundary_scan({}, "capture")
+
+    # clamp holds the last load with the bypass register selected
+    alternate = {pin: position % 2 for position, pin in enumerate(OUTPUT_PINS)}
+    tap.pins = {pin: 0 for pin in INPUT_PINS}
+    tap.idle(2)
+    tap.boundary_scan(alternate, "load 0101 on the outputs from out_soft[0]")
+    tap.ir_scan(IR_CLAMP, "CLAMP instruction, pins hold the last load")
+    tap.dr_scan(1, [1, 0, 0, 1, 1, 0, 1, 0], [0], "bypass captures 0 and delays tdi by one cycle")
+    tap.idle(4)
+
+    # back to the core, which needs rst_n after a boundary test
+    tap.pins = dict(IDLE_PINS)
+    tap.ir_scan(IR_BYPASS, "BYPASS instruction, outputs back on the core")
+    tap.core_reset(8, "rst_n low with in_clk running")
+    tap.reset()
+    return tap
+
+
+BOUNDARY_TIMING = TAP_TIMING[:2] + [
+    "trst_n, tms, tdi and every system input are driven at 0 ns, tdo and every system output are strobed at 70 ns",
+    "tdo: 0 or 1 compare, Z not driven, X no compare",
+    "inputs: " + " ".join(INPUT_PINS),
+    "outputs: " + " ".join(OUTPUT_PINS) + ", 0 or 1 compare, X no compare",
+    "the state is the TAP controller state during the cycle, left at the rising tck edge",
+]
+
+
+def write_boundary(path, command, tap, notes):
+    with open(path, "w") as handle:
+        handle.write(header(command, BOUNDARY_TIMING + notes))
+        handle.write("# cycle trst_n tms tdi tdo inputs outputs state comment\n")
+        for cycle, (_, trst_n, _, tms, tdi, tdo, state, comment, inputs, outputs) in enumerate(tap.lines):
+            handle.write(f"{cycle:7d} {trst_n} {tms} {tdi} {tdo} {inputs} {outputs} {state:<16s} {comment}".rstrip()
+                         + "\n")
 
 
 SCAN_TIMING = [
@@ -292,6 +477,11 @@ def vectors(args, command):
     ])
     write_tap(f"{out}/tap_scan.vec", command, tap_scan(),
               ["static: in_clk running, in_i, in_q and in_valid 0, spi_cs_n 1, spi_sck 0, spi_mosi 0"])
+    cells = read_boundary_cells(BOUNDARY_TABLE)
+    write_boundary(f"{out}/tap_boundary.vec", command, tap_boundary(cells), [
+        f"boundary-scan register of {BOUNDARY_TABLE}, {len(cells)} cells, shifted bit 0 first",
+        "in_clk is driven by the file and toggles on every line around each rst_n pulse",
+    ])
     write_scan(f"{out}/scan_flush.vec", command, scan_flush(chains),
                [f"chain lengths {' '.join(map(str, lengths))}"])
 
