@@ -101,6 +101,64 @@ Bench runs
      - Two bursts at the extreme of the lane arithmetic, one in each buffer,
        bit-exact, with LAST_FREQ and LAST_LEVEL.
 
+Boundary-scan runs
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench takes twelve runs at most, and the twelve above fill it.
+The three boundary-scan runs of the same bench are therefore listed as an extra
+bench in signoff/clary_bdm.toml. The sign-off runs them in its coverage and
+mutants checks on the RTL but not in its bench and gate-level checks, and an
+extra bench does not count at a release. ``make signoff`` runs them again on the
+final netlist with the kit's Liberty models (``eco/bench.sh --models liberty``),
+and ``make test-lanes4`` at four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``test=bscan``
+     - Capture-IR, IDCODE 0x2B0D1001, a one-bit BYPASS for 0000 and every
+       unimplemented code, a register of exactly 43 bits, SAMPLE of known
+       values on all 23 inputs and of the core's value of all 20 outputs,
+       PRELOAD and EXTEST with a walking one and a walking zero on the 20
+       output pins (changing at the falling TCK edge of Update-DR and at no
+       other time) and on the 23 input pins, CLAMP with a one-bit register,
+       Test-Logic-Reset by TMS and by ``trst_n``, ``trst_n`` held low through
+       TMS and TDI activity, and a bit-exact burst after an ``rst_n`` pulse.
+   * - ``test=sample_burst``
+     - Two workload bursts, bit-exact, while SAMPLE/PRELOAD captures, shifts
+       and updates without pause. The burst interval and latency figures are
+       printed and equal those of ``test=workload``.
+   * - ``test=bscan_modes``
+     - EXTEST loaded in mid-pass, then Test-Logic-Reset and an ``rst_n``
+       pulse before a bit-exact burst. EXTEST with ``test_mode`` high and the
+       MBIST run bit set: no March runs, no hold-off acts and the core keeps
+       processing. SCAN and a March after boundary test.
+
+The white-box bench ``tests/bscan/clary_bdm_decode_tb.sv`` stands behind the
+case analysis of the timing modes ``func``, ``shift`` and ``bist``, which hold
+the pad multiplexers on the core. It probes the select of all 20 multiplexers
+and compares it with its own model of the TAP at every TCK edge, every
+``trst_n`` change and every CLK cycle, over all 16 instruction codes with
+``test_mode`` low and high, SCAN and MBIST selected with a March running,
+Test-Logic-Reset from every state, ``trst_n`` in several states and 1,500
+random TMS and TDI steps. It failed, as it should, on RTL copies with the
+decode inverted, without CLAMP, taken from the instruction shift register and
+not cleared by Test-Logic-Reset. The new runs of the main bench failed on RTL
+copies with the update flops on the rising edge, not cleared by ``trst_n``,
+an inverted input capture, one input cell wired to its neighbour, CLAMP
+shifting the 43-bit register, BIST or scan selected in EXTEST, and a stuck
+shift stage.
+
+Known gaps of these runs: scan and BIST staying off are checked at the ports
+for EXTEST only, not for CLAMP with ``test_mode`` high; the clearing of the
+capture flops by ``trst_n`` is not visible at the ports; ``test=sample_burst``
+prints its interval and latency for comparison rather than checking them
+against ``test=workload`` inside the run; and the random instructions of
+``test=reset_min`` never check what SAMPLE captures.
+
 Extreme burst
 ~~~~~~~~~~~~~
 
