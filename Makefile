@@ -103,7 +103,7 @@ $(BUILD)/objects/5_2_fill_boxes.txt: $(STAMPS)/5_2_fill.sha
 	$(call run_stage,5_2_fill,openroad -no_init -exit flow/route_fill.tcl)
 
 $(STAMPS)/5_3_eco.sha: $(BUILD)/5_2_route.odb $(BUILD)/objects/5_2_fill_boxes.txt FORCE
-	$(call hash_inputs,flow/setup.tcl flow/routing.tcl flow/eco.tcl flow/eco_slews.tcl flow/antenna_pins.txt $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/objects/5_2_fill_boxes.txt,)
+	$(call hash_inputs,flow/setup.tcl flow/routing.tcl flow/eco.tcl flow/eco_slews.tcl flow/eco_unfilled.tcl flow/antenna_pins.txt $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/objects/5_2_fill_boxes.txt,)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 	$(call run_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
@@ -225,6 +225,17 @@ macro-pins: views
 	        CHECK_MODE=$$mode CHECK_CORNER=$$corner openroad -no_init -exit flow/check_macro_pins.tcl \
 	            > $(LOGS)/macro_pins_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/macro_pins_$${mode}_$$corner.log; exit 1; }; \
 	        cat $(BUILD)/reports/macro_pins_$${mode}_$$corner.txt; \
+	    done; \
+	done
+
+# slack of the boundary-scan paths and the ports beside them, a session for each mode and corner
+.PHONY: boundary-paths
+boundary-paths: views
+	@for mode in func extest; do \
+	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner openroad -no_init -exit flow/boundary_paths.tcl \
+	            > $(LOGS)/boundary_paths_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/boundary_paths_$${mode}_$$corner.log; exit 1; }; \
+	        cat $(BUILD)/reports/boundary_paths_$${mode}_$$corner.txt; \
 	    done; \
 	done
 

@@ -6,6 +6,7 @@ load_stage 5_2_route
 # macro input slews after extraction, measured in a session of its own, since extraction rewrites
 # the router's patches and the router then stops on them (DRT-1010)
 exec openroad -no_init -exit flow/eco_slews.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -exit flow/eco_unfilled.tcl >@ stdout 2>@ stderr
 set macro_pins {}
 set handle [open $reports/eco_pins.txt]
 foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {

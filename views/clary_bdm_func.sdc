@@ -167,8 +167,34 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_core.u_spi.wr_toggle_reg}]]\
     -to [get_clocks {clk}] 10.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_ports {rst_n}]\
-           [get_ports {trst_n}]]\
+    -from [list [get_clocks {clk}]\
+           [get_clocks {sck}]]\
+    -to [list [get_cells {u_boundary.u_in_clk.serial_out_reg}]\
+           [get_cells {u_boundary.u_irq.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_clk.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_0.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_1.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_10.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_11.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_12.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_13.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_14.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_15.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_2.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_3.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_4.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_5.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_6.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_7.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_8.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_9.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_valid.serial_out_reg}]\
+           [get_cells {u_boundary.u_spi_miso.serial_out_reg}]\
+           [get_cells {u_boundary.u_spi_sck.serial_out_reg}]] 10.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_ports {rst_n}] 10.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_ports {trst_n}]\
     -to [list [get_pins {spare_0_flop/RESET_B}]\
            [get_pins {spare_10_flop/RESET_B}]\
            [get_pins {spare_11_flop/RESET_B}]\
@@ -217,6 +243,69 @@ set_max_delay -ignore_clock_latency\
            [get_pins {spare_7_flop/RESET_B}]\
            [get_pins {spare_8_flop/RESET_B}]\
            [get_pins {spare_9_flop/RESET_B}]\
+           [get_pins {u_boundary.u_in_clk.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_0.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_1.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_2.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_3.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_4.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_5.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_6.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_7.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_0.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_1.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_2.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_3.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_4.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_5.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_6.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_7.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_valid.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_irq.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_irq.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_clk.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_clk.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_0.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_0.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_1.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_1.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_10.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_10.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_11.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_11.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_12.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_12.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_13.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_13.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_14.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_14.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_15.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_15.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_2.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_2.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_3.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_3.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_4.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_4.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_5.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_5.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_6.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_6.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_7.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_7.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_8.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_8.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_9.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_9.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_valid.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_valid.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_rst_n.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_cs_n.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_miso.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_miso.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_mosi.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_sck.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_test_mode.serial_out_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.busy_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.chip_i_late_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.chip_q_late_reg/RESET_B}]\
@@ -2391,6 +2480,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_sram_3_1.dout[9]_reg/RESET_B}]\
            [get_pins {u_core.u_sram_3_1.read_pending_reg/RESET_B}]\
            [get_pins {u_core.u_tap.bist_run_reg/RESET_B}]\
+           [get_pins {u_core.u_tap.bsr_drive_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[0]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[10]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[11]_reg/RESET_B}]\
@@ -2423,6 +2513,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_tap.dr_shift[7]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[8]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[9]_reg/RESET_B}]\
+           [get_pins {u_core.u_tap.instr_boundary_reg/RESET_B}]\
            [get_pins {u_core.u_tap.instr_idcode_reg/RESET_B}]\
            [get_pins {u_core.u_tap.instr_mbist_reg/RESET_B}]\
            [get_pins {u_core.u_tap.instr_scan_reg/RESET_B}]\
@@ -3472,8 +3563,34 @@ set_false_path -hold\
            [get_cells {u_core.u_tap.bist_run_reg}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
-    -from [list [get_ports {rst_n}]\
-           [get_ports {trst_n}]]\
+    -from [list [get_clocks {clk}]\
+           [get_clocks {sck}]]\
+    -to [list [get_cells {u_boundary.u_in_clk.serial_out_reg}]\
+           [get_cells {u_boundary.u_irq.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_clk.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_0.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_1.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_10.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_11.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_12.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_13.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_14.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_15.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_2.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_3.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_4.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_5.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_6.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_7.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_8.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_soft_9.serial_out_reg}]\
+           [get_cells {u_boundary.u_out_valid.serial_out_reg}]\
+           [get_cells {u_boundary.u_spi_miso.serial_out_reg}]\
+           [get_cells {u_boundary.u_spi_sck.serial_out_reg}]]
+set_false_path -hold\
+    -from [get_ports {rst_n}]
+set_false_path -hold\
+    -from [get_ports {trst_n}]\
     -to [list [get_pins {spare_0_flop/RESET_B}]\
            [get_pins {spare_10_flop/RESET_B}]\
            [get_pins {spare_11_flop/RESET_B}]\
@@ -3522,6 +3639,69 @@ set_false_path -hold\
            [get_pins {spare_7_flop/RESET_B}]\
            [get_pins {spare_8_flop/RESET_B}]\
            [get_pins {spare_9_flop/RESET_B}]\
+           [get_pins {u_boundary.u_in_clk.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_0.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_1.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_2.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_3.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_4.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_5.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_6.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_i_7.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_0.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_1.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_2.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_3.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_4.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_5.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_6.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_q_7.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_in_valid.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_irq.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_irq.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_clk.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_clk.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_0.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_0.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_1.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_1.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_10.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_10.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_11.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_11.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_12.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_12.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_13.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_13.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_14.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_14.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_15.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_15.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_2.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_2.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_3.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_3.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_4.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_4.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_5.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_5.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_6.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_6.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_7.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_7.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_8.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_8.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_9.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_soft_9.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_valid.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_out_valid.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_rst_n.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_cs_n.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_miso.held_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_miso.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_mosi.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_spi_sck.serial_out_reg/RESET_B}]\
+           [get_pins {u_boundary.u_test_mode.serial_out_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.busy_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.chip_i_late_reg/RESET_B}]\
            [get_pins {u_core.g_lane[0].u_lane.chip_q_late_reg/RESET_B}]\
@@ -5696,6 +5876,7 @@ set_false_path -hold\
            [get_pins {u_core.u_sram_3_1.dout[9]_reg/RESET_B}]\
            [get_pins {u_core.u_sram_3_1.read_pending_reg/RESET_B}]\
            [get_pins {u_core.u_tap.bist_run_reg/RESET_B}]\
+           [get_pins {u_core.u_tap.bsr_drive_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[0]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[10]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[11]_reg/RESET_B}]\
@@ -5728,6 +5909,7 @@ set_false_path -hold\
            [get_pins {u_core.u_tap.dr_shift[7]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[8]_reg/RESET_B}]\
            [get_pins {u_core.u_tap.dr_shift[9]_reg/RESET_B}]\
+           [get_pins {u_core.u_tap.instr_boundary_reg/RESET_B}]\
            [get_pins {u_core.u_tap.instr_idcode_reg/RESET_B}]\
            [get_pins {u_core.u_tap.instr_mbist_reg/RESET_B}]\
            [get_pins {u_core.u_tap.instr_scan_reg/RESET_B}]\
@@ -6763,6 +6945,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {in_q[1]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {in_q[0]}]
 set_case_analysis 0 [get_ports {test_mode}]
+set_case_analysis 0 [get_pins {u_core.u_tap.bsr_drive_reg/Q}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 ###############################################################################

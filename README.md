@@ -11,6 +11,17 @@ is implemented flat as the level `clary_bdm`.
 
 ![Routed two-lane chip, run release_1_1](runs/images/release_1_1.png)
 
+## Release 1.2, in progress
+
+Release 1.2 adds an IEEE 1149.1 boundary-scan register (43 cells, SAMPLE/PRELOAD,
+EXTEST and CLAMP, IDCODE 0x2B0D1001), its BSDL description
+(views/clary_bdm.bsdl), a fourth timing mode `extest` and a boundary-scan tester
+program. The RTL, testbench runs, constraints, flow and views are on main, and
+the flow builds the chip to GDS (working build: setup +0.407 ns, hold +0.054 ns
+before sign-off extraction). No sign-off run of the new chip and no release run
+has been made yet, so release 1.2 is not signed off, and the figures below are
+those of release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is commit f3805c3. `make signoff SIGNOFF_ARGS=--release` ran once
