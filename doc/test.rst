@@ -378,9 +378,9 @@ TDO of the ``spi_sck`` cell inverted in a walking-zero capture (``MISS tap
 line 4278 expected 1 got 0``), and on a file written from a copy of the cell
 table with ``in_q[0]`` and ``in_q[1]`` swapped (12 misses).
 
-In run release_1_2, ``make tester`` and ``make sdf-sim`` ran as steps of
-``make signoff`` and passed with the same compare counts, in 715 s for the
-SDF runs (runs/release_1_2.rst).
+In runs release_1_2 and release_1_2b, ``make tester`` and ``make sdf-sim``
+ran as steps of ``make signoff`` and passed with the same compare counts, in
+715 s and 762 s for the SDF runs (runs/release_1_2.rst).
 
 
 Limits

@@ -268,6 +268,30 @@ catches the two that hold lane 1's clock running:
 At a release the two lane mutants count as survivors again, and the main
 bench alone still meets both bars.
 
+The boundary-scan RTL of release 1.2 changed the draw, which comes from each
+expression's text. ``make test`` on commit ab9fd6c, with every extra bench,
+caught 28 of 30 and 19 of 20, with 99.4% of lines and 99.0% of branches. The
+release run release_1_2b of the same commit, which counts the main bench
+alone, caught 27 of 30 and 17 of 20 (both bars met) and listed six survivors:
+the SPI write data, ``buf_ready`` and the packer's ``out_valid`` of the table
+above, the two lane 1 clock gate mutants, and one new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Mutant
+     - Why the main bench misses it
+     - Extra benches
+   * - ``bdm_bscan_in.sv``: the ``in_clk`` observe cell captures the pin
+       inverted
+     - No run of the main bench loads SAMPLE/PRELOAD or EXTEST: its twelve
+       runs are those of release 1.1, kept as they were, and the sign-off's
+       bench takes no thirteenth.
+     - Caught by ``test=bscan``
+
+The estimator's ``out_count`` reset of the table above is no longer drawn.
+
 Clock gating bench
 ~~~~~~~~~~~~~~~~~~
 

@@ -2,52 +2,64 @@ Release 1.2
 ===========
 
 Release 1.2 of Clary-BDM is the boundary-scan chip of commit
-ff8a5eb9d205c81766f8344f85c6bc7554e8e3f5. Its release run was one
-``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a fresh clone of that
-commit, beside the locked specification files, with an empty build folder. It
-built the chip from RTL to GDS with seal ring and fill, wrote the hand-off
-views, built the metal-only ECO example on a copy of the finished chip, and ran
-the project's own scripts and the whole sign-off on the chip and on the copy,
-side by side. The run started at 18:59 and ended at 21:27, 148 minutes in
-all, with exit status 2. The tools were signoff 1.6d, OpenROAD 26Q2 with
-OpenSTA 3.1.0, Yosys 0.69+post, KLayout 0.30.8, Icarus Verilog 13.0,
-Verilator 5.046 and Python 3.13.5, on 15 cores and 47 GB under Debian 13.6.
-The two branches print their lines interleaved, and they are given here one
-after the other, shortened where marked.
+ab9fd6c5721f718f6d882b5f4fffda0acedf0c33. Its release run, release_1_2b, was
+one ``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a fresh clone of
+that commit, beside the locked specification files, with an empty build
+folder. It built the chip from RTL to GDS with seal ring and fill, wrote the
+hand-off views, built the metal-only ECO example on a copy of the finished
+chip, and ran the project's own scripts and the whole sign-off on the chip and
+on the copy, side by side. The run started at 22:00 and ended at 00:24, 144
+minutes in all, with exit status 0. The tools were signoff 1.6d, OpenROAD 26Q2
+with OpenSTA 3.1.0, Yosys 0.69+post, KLayout 0.30.8, Icarus Verilog 13.0,
+Verilator 5.046 and Python 3.11.7 (the BSDL parser's environment on Python
+3.13.5), on 15 cores and 47 GB under Debian 13.6. The two branches print their
+lines interleaved, and they are given here one after the other, shortened
+where marked.
 
-The chip's sign-off ended SIGNOFF FAIL, on the rebuilt check alone, and the
-ECO copy's sign-off SIGNOFF PASS. Every own script of both branches passed::
+An earlier release run, release_1_2 of commit ff8a5eb, failed the chip's
+rebuilt check (section First release run). Commit ab9fd6c adds to ff8a5eb the
+Liberty views of that run's build and records; no source, constraint or flow
+file differs.
+
+Both sign-offs ended SIGNOFF PASS with ``--release``, and every own script of
+both branches passed. The chip's sign-off printed, in the order of its
+report::
 
     == signoff run signoff/clary_bdm.toml --out build/signoff/whole --release
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    FAIL  rebuilt      6 of 9 items passed, 0 s
-            fail views/clary_bdm_fast_1p32V_m40C.lib: 1 entries differ from build/views/clary_bdm_fast_1p32V_m40C.lib: clary_bdm/area (2246949.750 against 3349481.000)
-            fail views/clary_bdm_slow_1p08V_125C.lib: 1 entries differ from build/views/clary_bdm_slow_1p08V_125C.lib: clary_bdm/area (2246949.750 against 3349481.000)
-            fail views/clary_bdm_typ_1p20V_25C.lib: 1 entries differ from build/views/clary_bdm_typ_1p20V_25C.lib: clary_bdm/area (2246949.750 against 3349481.000)
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 13 s
     ...
-    PASS  slack        84 of 84 items passed, 132 s
-    PASS  drc          3 of 3 items passed, 1026 s
-    PASS  lvs          25 of 25 items passed, 1190 s
+    PASS  slack        84 of 84 items passed, 137 s
+    PASS  gatesim      24 of 24 items passed, 308 s
+    PASS  routing      5 of 5 items passed, 378 s
+    PASS  power        4 of 4 items passed, 418 s
+    PASS  mutants      2 of 2 items passed, 472 s
+    PASS  ir           2 of 2 items passed, 501 s
+    PASS  rtl          7 of 7 items passed, 634 s
+    PASS  drc          3 of 3 items passed, 968 s
+    PASS  lvs          25 of 25 items passed, 1149 s
+    PASS  goals        3 of 3 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF FAIL clary_bdm (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
-    failed steps: |signoff run signoff/clary_bdm.toml --out build/signoff/whole --release
+    figures: bench_burst_interval_cycles=6656 bench_latency_cycles=4261 synth_cells=43460 die_area_um2=5.4522e+06 core_area_um2=2.4734e+06 cell_area_um2=6.5794e+05 wire_length_um=2.4397e+06 power_mw=51.486 period_ns=10 setup_slack_ns=0.29142 hold_slack_ns=0.012894 timed_endpoints=43357 exceptions=31 excepted_endpoints=9190 max_delays_ns=10
+    SIGNOFF PASS clary_bdm: 31 passed; not applicable: frozen, levels, faults
 
-The three committed Liberty views differ from those of the fresh build in one
-entry, the cell's area, which counts the row fill. They had been committed
-from the bscan_01 rebuild, whose ECO stage had lost its row fill in an antenna
-pass that was later taken out (runs/bscan_01.rst). Every timing entry agreed.
-The LEF, the four SDC views and the BSDL description equal the fresh build's.
-The views of this build were committed after the run, so the committed views
-now equal a build of commit ff8a5eb, but release 1.2 is not signed off until a
-release run of that later commit passes.
+The rebuilt check found the three Liberty views, the LEF, the four SDC views
+and the BSDL description equal to the fresh build's. The mutants check listed
+six survivors of the main bench, 27 of 30 and 17 of 20 caught, the same as in
+release_1_2 (doc/verification.rst, section Coverage and mutants).
 
-Stage times on eight threads were 36 s for synthesis, 21 s for the floorplan,
-scan and grid, 226 s for placement, 203 s for the tree, 59 s for global
-routing, 778 s for detailed routing, 821 s for the fill of the routed layout,
-701 s for the ECO stage, 868 s for the finish stage and 130 s for the views,
-then 1,077 s for the ECO copy and about 38 minutes for the two branches of own
-scripts and sign-off. With ``--release`` the sign-off's DRC leaves out the
-kit's extra rules on a chip of over 10,000 cells.
+Stage times on eight threads were 40 s for synthesis, 21 s for the floorplan,
+scan and grid, 246 s for placement, 198 s for the tree, 59 s for global
+routing, 707 s for detailed routing, 807 s for the fill of the routed layout,
+730 s for the ECO stage, 776 s for the finish stage and 102 s for the views and
+their check, then 937 s for the ECO copy and about 66 minutes for the two
+branches of own scripts and sign-off. With ``--release`` the sign-off's DRC
+leaves out the kit's extra rules on a chip of over 10,000 cells. Every
+database up to detailed routing, the GDS and every build product are
+byte-equal to those of release_1_2.
 
 Own scripts
 -----------
@@ -66,12 +78,12 @@ Both branches ran every step. The chip's own scripts printed::
     POWER PASS
     ANTENNA PASS: no gate over its ratio
     BOUNDARY PASS
-    pass bscan: test bscan done at cycle 46255, 1 bursts out, 0 errors, 20 s
-    pass sample_burst: test sample_burst done at cycle 18843, 2 bursts out, 0 errors, 9 s
-    pass bscan_modes: test bscan_modes done at cycle 53951, 2 bursts out, 0 errors, 27 s
+    pass bscan: test bscan done at cycle 46255, 1 bursts out, 0 errors, 17 s
+    pass sample_burst: test sample_burst done at cycle 18843, 2 bursts out, 0 errors, 10 s
+    pass bscan_modes: test bscan_modes done at cycle 53951, 2 bursts out, 0 errors, 25 s
     TESTER PASS: vectors written to build/tester and passed on build/tester/sim/clary_bdm.v
-    slow tap_boundary: VECTORS PASS: 4604 lines, 91460 compares (vvp exit 0 after 35 s)
-    fast tap_boundary: VECTORS PASS: 4604 lines, 91460 compares (vvp exit 0 after 32 s)
+    slow tap_boundary: VECTORS PASS: 4604 lines, 91460 compares (vvp exit 0 after 40 s)
+    fast tap_boundary: VECTORS PASS: 4604 lines, 91460 compares (vvp exit 0 after 36 s)
     ...
     worst with fill  setup 0.0272 ns (func, u_core.g_lane[0].u_lane.product_qs[16]_reg/D), hold 0.0120 ns (func, u_core.u_writer.level_store[3]_reg/SCD)
     FILL TIMING PASS
@@ -103,15 +115,14 @@ The ECO copy's branch printed::
     == signoff run signoff/clary_bdm_eco.toml -D base=build/final/clary_bdm.odb -D eco=build/eco_example --out build/signoff/eco --release
     PASS  lock         2 of 2 items passed, 0 s
     ...
-    PASS  drc          3 of 3 items passed, 1091 s
-    PASS  lvs          25 of 25 items passed, 1262 s
-    PASS  faults       1 of 1 items passed, 151 s
+    PASS  drc          3 of 3 items passed, 1123 s
+    PASS  lvs          25 of 25 items passed, 1326 s
+    PASS  faults       1 of 1 items passed, 138 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS clary_bdm_eco: 32 passed; not applicable: rebuilt, levels
     worst with fill  setup 0.0272 ns (func, u_core.g_lane[0].u_lane.product_qs[16]_reg/D), hold 0.0120 ns (func, u_core.u_writer.level_store[3]_reg/SCD)
     FILL TIMING PASS
     every step of signoff-eco ran and passed
-
 
 Figures
 -------
@@ -120,7 +131,7 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
+     - release_1_2b
      - Source
    * - Setup slack, worst of every mode and corner
      - +0.291 ns (func, bist and extest, slow corner)
@@ -220,30 +231,67 @@ clary_bdm_typ_1p20V_25C.spef           8ff3dec40907c42bbe6e4f9d297d028b4cb654ed7
 clary_bdm_fast_1p32V_m40C.spef         6220b848bbe821a69499e1894beceddab72287105112e5086027df38ff0b801d
 =====================================  ================================================================
 
-runs/signoff.csv was recorded from the bscan_01 rebuild: the chip's rows by a
-whole sign-off of its ECO-stage database, the ECO copy's rows with ``--only``
-on the checks that give the recorded figures. The record check of both
-sign-offs of this run passed against it.
+The checksums equal those of release_1_2, whose record gave them first.
+
+runs/signoff.csv was recorded again from this run's build after the run:
+``signoff run signoff/clary_bdm.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+and the same for ``signoff/clary_bdm_eco.toml``, each with its own ``--out``.
+Both wrote the file unchanged, byte for byte. The record check of both
+sign-offs of the release run passed against it.
+
+First release run
+-----------------
+
+Run release_1_2 was the same command on commit
+ff8a5eb9d205c81766f8344f85c6bc7554e8e3f5, from 18:59 to 21:27 on the same
+machine, 148 minutes, exit status 2. The ECO copy's sign-off ended SIGNOFF
+PASS and every own script of both branches passed, with the figures and
+checksums above. The chip's sign-off ended SIGNOFF FAIL on the rebuilt check
+alone::
+
+    == signoff run signoff/clary_bdm.toml --out build/signoff/whole --release
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  rebuilt      6 of 9 items passed, 0 s
+            fail views/clary_bdm_fast_1p32V_m40C.lib: 1 entries differ from build/views/clary_bdm_fast_1p32V_m40C.lib: clary_bdm/area (2246949.750 against 3349481.000)
+            fail views/clary_bdm_slow_1p08V_125C.lib: 1 entries differ from build/views/clary_bdm_slow_1p08V_125C.lib: clary_bdm/area (2246949.750 against 3349481.000)
+            fail views/clary_bdm_typ_1p20V_25C.lib: 1 entries differ from build/views/clary_bdm_typ_1p20V_25C.lib: clary_bdm/area (2246949.750 against 3349481.000)
+    ...
+    PASS  slack        84 of 84 items passed, 132 s
+    PASS  drc          3 of 3 items passed, 1026 s
+    PASS  lvs          25 of 25 items passed, 1190 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL clary_bdm (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
+    failed steps: |signoff run signoff/clary_bdm.toml --out build/signoff/whole --release
+
+The three committed Liberty views differed from those of the fresh build in
+one entry, the cell's area, which counts the row fill. They had been committed
+from the bscan_01 rebuild, whose ECO stage had lost its row fill in an antenna
+pass that was later taken out (runs/bscan_01.rst). Every timing entry agreed,
+and the LEF, the four SDC views and the BSDL description equalled the fresh
+build's. The views of that build were committed as ab9fd6c, whose run is
+release_1_2b above.
 
 Open after the release
 ----------------------
 
-* The chip's rebuilt check failed on the area entry of the committed Liberty
-  views. The views of this build are committed since, and a release run of
-  that commit has not been made.
 * The hold slack at sign-off (+0.013 ns) is below the ECO repair's target of
   0.050 ns, which the repair reached on its own extraction (0.052 ns). The
   fill timing leaves +0.027 ns of setup slack.
 * No step of the flow guards against a net near the kit's cumulative antenna
   limit; the strict deck in ``make signoff`` is the only check
   (runs/bscan_01.rst).
-* The ECO copy's mutants check listed survivors in the new RTL and beside it
-  (``bdm_bscan_in.sv``: the ``in_clk`` observe cell's capture inverted;
-  ``bdm_clock_gate.sv`` and ``bdm_lane.sv``) that the chip's run did not list;
-  both passed their bars. Better tests for them are not written yet.
+* Six mutants survive the main bench at a release. Three are caught by the
+  extra benches, which a release does not count: the two that hold lane 1's
+  clock gate open by the clock gating bench, and the ``in_clk`` observe cell
+  capturing inverted by ``test=bscan``. The other three cannot be seen at the
+  ports within the specified timing (doc/verification.rst).
 * The sign-off does not see the metal fill (runs/fill_02.rst), and the
   boundary-scan runs are an extra bench outside the sign-off's bench and
   gate-level checks (doc/verification.rst).
+
+The layout picture was made from the GDS of release_1_2, which is byte-equal
+to this run's.
 
 .. image:: images/release_1_2.png
    :width: 560

@@ -24,26 +24,30 @@ The area counts standard cells and macros (48.7% of the core placed, 51% routed)
 
 Two-lane runs:
 
-===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
-Run          Commit   Stage      WNS, ns  TNS, ns  Hold    Overflow  DRC     Area, um2        Record
-===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
-synth_02     e774e95  synthesis  n/a      n/a      n/a     n/a       n/a     507,217 (cells)  synth_02.rst
-route_02     c2169b6  routed     -0.601   -7.612   +0.028  0         0       1,274,847        route_02.rst
-signoff_04   2575174  sign-off   +0.031   0        +0.051  0         0       1,276,610        signoff_04.rst
-release_1_0  59bd44f  sign-off   +0.123   0        +0.051  0         0       1,276,614        release_1_0.rst
-release_1_1  f3805c3  sign-off   +0.465   0        +0.028  0         0       1,283,177        release_1_1.rst
-bscan_01     ff8a5eb  sign-off   +0.291   0        +0.013  0         \-      1,295,330        bscan_01.rst
-release_1_2  ff8a5eb  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
-===========  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+============  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+Run           Commit   Stage      WNS, ns  TNS, ns  Hold    Overflow  DRC     Area, um2        Record
+============  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
+synth_02      e774e95  synthesis  n/a      n/a      n/a     n/a       n/a     507,217 (cells)  synth_02.rst
+route_02      c2169b6  routed     -0.601   -7.612   +0.028  0         0       1,274,847        route_02.rst
+signoff_04    2575174  sign-off   +0.031   0        +0.051  0         0       1,276,610        signoff_04.rst
+release_1_0   59bd44f  sign-off   +0.123   0        +0.051  0         0       1,276,614        release_1_0.rst
+release_1_1   f3805c3  sign-off   +0.465   0        +0.028  0         0       1,283,177        release_1_1.rst
+bscan_01      ff8a5eb  sign-off   +0.291   0        +0.013  0         \-      1,295,330        bscan_01.rst
+release_1_2   ff8a5eb  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
+release_1_2b  ab9fd6c  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
+============  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 signoff_04 ran the sign-off in parts in the working build. release_1_0,
-release_1_1 and release_1_2 are release runs from a clean checkout. bscan_01
-is the boundary-scan chip rebuilt from its ECO stage after the first whole
-sign-off; its row gives the sign-off's slack, placement and routing checks on
-that rebuild, whose DRC was not run. runs/signoff.csv holds the figures of
-release 1.2, recorded from the bscan_01 build. The chip's sign-off of release_1_2 failed
-on the rebuilt check alone, on the area entry of the committed Liberty views,
-and the ECO copy's passed (release_1_2.rst). With the metal fill as grounded metal,
+release_1_1, release_1_2 and release_1_2b are release runs from a clean
+checkout. bscan_01 is the boundary-scan chip rebuilt from its ECO stage after
+the first whole sign-off; its row gives the sign-off's slack, placement and
+routing checks on that rebuild, whose DRC was not run. The chip's sign-off of
+release_1_2 failed on the rebuilt check alone, on the area entry of the
+committed Liberty views, and the ECO copy's passed. release_1_2b, of the
+commit that holds the views of that build, signed off both with SIGNOFF PASS
+and built byte-equal products (release_1_2.rst). runs/signoff.csv holds the
+figures of release 1.2, recorded again from the release_1_2b build, which
+left it unchanged. With the metal fill as grounded metal,
 release_1_1 has +0.153 ns of setup and +0.050 ns of hold slack
 (``tests/fill/run.sh``). The release run of release_1_1 was repeated on a
 freshly installed machine from commit 809f59d, which adds only records to

@@ -10,20 +10,20 @@ IEEE 1149.1 TAP with a 43-cell boundary-scan register, scan and memory BIST,
 on one 100 MHz core clock. The chip is implemented flat as the level
 `clary_bdm`.
 
-![Routed boundary-scan chip, boundary cells highlighted, run release_1_2](runs/images/release_1_2.png)
+![Routed boundary-scan chip, boundary cells highlighted, runs release_1_2 and release_1_2b (byte-equal GDS)](runs/images/release_1_2.png)
 
-## Release 1.2, not yet signed off
+## Release 1.2
 
-The release candidate was commit ff8a5eb. `make signoff SIGNOFF_ARGS=--release
-THREADS=8` ran once from a clean checkout of that commit with an empty build
-folder (run release_1_2, runs/release_1_2.rst). The ECO copy's sign-off ended
-SIGNOFF PASS, and every own script of both branches passed. The chip's
-sign-off ended SIGNOFF FAIL on the rebuilt check alone, with 30 checks passed:
-the committed Liberty views differed from the fresh build in their area entry,
-because they had been written from a rebuild that had lost its row fill. The
-views of the release build are committed since. Release 1.2 is signed off once
-a release run of the current commit passes; until then release 1.1 is the
-signed-off chip.
+Release 1.2 is commit ab9fd6c. `make signoff SIGNOFF_ARGS=--release
+THREADS=8` ran from a clean checkout of that commit with an empty build folder
+in 144 minutes (run release_1_2b, runs/release_1_2.rst): the chip's sign-off
+ended SIGNOFF PASS with 31 checks in all four modes, the ECO copy's SIGNOFF
+PASS with 32, and every own script of both branches passed. An earlier release
+run of commit ff8a5eb (run release_1_2) failed the chip's rebuilt check alone,
+on the area entry of Liberty views committed from a rebuild that had lost its
+row fill; ab9fd6c adds the views of that run's build and records, and changes
+no source, constraint or flow file. The two runs built byte-equal databases,
+GDS and views.
 
 Release 1.2 adds to release 1.1:
 
@@ -62,35 +62,34 @@ of each corner. The integration notes (doc/integration.rst), the pinout
 
 ## Targets and results
 
-Every figure is from the release run release_1_2 (commit ff8a5eb), whose
-chip sign-off failed only on the rebuilt check, unless the row names another
-run. The fill timing is the project's check with
-the fill as grounded metal, an upper bound on its load.
+Every figure is from the release run release_1_2b (commit ab9fd6c), unless
+the row names another run. The fill timing is the project's check with the
+fill as grounded metal, an upper bound on its load.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, release_1_2 |
-| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, release_1_2 |
-| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, release_1_2 |
-| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 43,460 counted by the size check | release_1_2 |
-| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.291 ns, sign-off; +0.027 ns with fill | release_1_2 |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.013 ns, sign-off (repair target 0.050 ns); +0.012 ns with fill | release_1_2 |
-| Slew, capacitance and fanout | kit limits | met; clock slew 140.8 ps at typical, limit 150 ps | release_1_2 |
-| Clock insertion from the CLK pad | at most 3.5 ns | 3.06 ns (slow corner, extracted) | `tests/chip`, release_1_2 |
+| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, release_1_2b |
+| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, release_1_2b |
+| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, release_1_2b |
+| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 43,460 counted by the size check | release_1_2b |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.291 ns, sign-off; +0.027 ns with fill | release_1_2b |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.013 ns, sign-off (repair target 0.050 ns); +0.012 ns with fill | release_1_2b |
+| Slew, capacitance and fanout | kit limits | met; clock slew 140.8 ps at typical, limit 150 ps | release_1_2b |
+| Clock insertion from the CLK pad | at most 3.5 ns | 3.06 ns (slow corner, extracted) | `tests/chip`, release_1_2b |
 | TCK tree | as built | 1.79 to 2.96 ns at the slow corner, 125 registers | `make boundary-paths`, bscan_01 |
-| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,022 of 3,046), spares apart | `tests/chip`, release_1_2 |
-| Core | square, 52% utilization | 1,572.96 um by 1,572.48 um, 52.4% routed | `tests/chip`, release_1_2 |
-| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | release_1_2 |
-| Power, sign-off workload | measured | 51.49 mW in all | release_1_2 |
-| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.2% and 30.3% of 24.28 mW, no SRAM enabled while idle | `tests/power`, release_1_2 |
-| Static IR drop | at most 1.6% per rail at full load | 0.238% (sign-off), 0.297% on the worse rail | release_1_2 |
-| Antennas | kit rules | met, also by the deck read strictly | release_1_2 |
-| DRC, LVS | clean | clean (DRC with seal ring and fill) | release_1_2 |
-| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.7%; 90% and 85% | release_1_2 |
-| Committed views equal a fresh build | rebuilt check | failed on the Liberty area entry; views of the release build committed since | release_1_2 |
-| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF PASS, setup +0.291 ns, hold +0.013 ns, fill timing +0.027 and +0.012 ns | release_1_2 |
+| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,022 of 3,046), spares apart | `tests/chip`, release_1_2b |
+| Core | square, 52% utilization | 1,572.96 um by 1,572.48 um, 52.4% routed | `tests/chip`, release_1_2b |
+| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | release_1_2b |
+| Power, sign-off workload | measured | 51.49 mW in all | release_1_2b |
+| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.2% and 30.3% of 24.28 mW, no SRAM enabled while idle | `tests/power`, release_1_2b |
+| Static IR drop | at most 1.6% per rail at full load | 0.238% (sign-off), 0.297% on the worse rail | release_1_2b |
+| Antennas | kit rules | met, also by the deck read strictly | release_1_2b |
+| DRC, LVS | clean | clean (DRC with seal ring and fill) | release_1_2b |
+| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.7%; 90% and 85% | release_1_2b |
+| Committed views equal a fresh build | rebuilt check | passed: Liberty, LEF, four SDC and BSDL views equal the fresh build | release_1_2b |
+| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF PASS, setup +0.291 ns, hold +0.013 ns, fill timing +0.027 and +0.012 ns | release_1_2b |
 
-The worst paths of release_1_2, from `flow/worst_paths.py` on the sign-off's
+The worst paths of release_1_2b, from `flow/worst_paths.py` on the sign-off's
 reports (places of the start and end cells in um on the 2,335 um die):
 
 | Mode | Check | Slack | Start | End | Where, and what limits it |
@@ -146,17 +145,12 @@ boundary-scan bench runs and the decode bench, the BSDL check and its chain
 trace, the boundary-scan tester program, the tester files and the SDF
 simulations as steps of `make signoff`, hold repair on the fill-free
 extraction, design review findings 17 to 23 (doc/design_review.rst), the
-ECO copy rebuilt on the new chip with its whole sign-off, and signoff/pending,
-which is empty.
+ECO copy rebuilt on the new chip with its whole sign-off, signoff/pending,
+which is empty, and the release run release_1_2b with SIGNOFF PASS for the
+chip and for the ECO copy.
 
 Open, and listed in the records:
 
-- Release 1.2 is not signed off: its release run failed the chip's rebuilt
-  check on the committed Liberty views' area entry, and the views of that
-  build, committed since, await a release run of the current commit.
-- The ECO copy's mutants check of release_1_2 listed survivors that the
-  chip's run did not, one of them in the boundary cells (the `in_clk` observe
-  cell's capture inverted); better tests for them are not written yet.
 - The sign-off does not see the metal fill, and the fill timing check grounds
   it, which bounds its load but leaves out the coupling between signal nets
   through floating fill.
@@ -170,7 +164,12 @@ Open, and listed in the records:
   twelve runs at most, so the sign-off runs them in its coverage and mutants
   checks and `make signoff` on the final netlist, not in its own bench and
   gate-level checks. Their known gaps are in doc/verification.rst.
-- Three mutants survive the main testbench, above both bars; the rtl check
+- Six mutants survive the main testbench at a release, which counts it
+  alone (27 of 30 and 17 of 20 caught, above both bars). The extra benches
+  catch three: the clock gating bench the two that hold lane 1's clock gate
+  open, and `test=bscan` the `in_clk` observe cell capturing inverted. The
+  other three cannot be seen at the ports within the specified timing
+  (doc/verification.rst, section Coverage and mutants). The rtl check
   rests the lane multipliers' products on random cycles; the testbenches
   repeat the chip's pin list.
 - The timing and physical netlists are build products with checksums in
@@ -207,9 +206,10 @@ hand-off views, builds the metal-only ECO example on a copy of the finished
 chip, and runs the project's own scripts and the whole sign-off on the chip and
 on the copy, side by side. The chip's branch includes the tester files, the
 SDF simulations, the BSDL check and the boundary-scan runs on the final
-netlist. It fails if any step fails. In release_1_2 it took 148 minutes on eight threads from an empty build
-folder: 75 minutes for the flow and the views, 18 for the ECO copy and about
-38 for the two branches of own scripts and sign-off.
+netlist. It fails if any step fails. In release_1_2b it took 144 minutes on
+eight threads from an empty build folder: 61 minutes for the flow and the
+views, 16 for the ECO copy and 67 for the two branches of own scripts and
+sign-off.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 
 | Target | Result |
