@@ -22,8 +22,8 @@ Liberty views of that run's build and records; no source, constraint or flow
 file differs.
 
 Both sign-offs ended SIGNOFF PASS with ``--release``, and every own script of
-both branches passed. The chip's sign-off printed, in the order of its
-report::
+both branches passed. The chip's sign-off printed these lines among the ECO
+copy's, shown here alone in the order in which the checks ended::
 
     == signoff run signoff/clary_bdm.toml --out build/signoff/whole --release
     N/A   frozen       the configuration freezes nothing
