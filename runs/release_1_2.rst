@@ -58,8 +58,9 @@ routing, 707 s for detailed routing, 807 s for the fill of the routed layout,
 their check, then 937 s for the ECO copy and about 66 minutes for the two
 branches of own scripts and sign-off. With ``--release`` the sign-off's DRC
 leaves out the kit's extra rules on a chip of over 10,000 cells. Every
-database up to detailed routing, the GDS and every build product are
-byte-equal to those of release_1_2.
+database up to detailed routing, the final DEF, the GDS and every build
+product are byte-equal to those of release_1_2. The databases of the ECO
+stage and after differ in their bytes, but not in the DEF written from them.
 
 Own scripts
 -----------

@@ -22,8 +22,8 @@ PASS with 32, and every own script of both branches passed. An earlier release
 run of commit ff8a5eb (run release_1_2) failed the chip's rebuilt check alone,
 on the area entry of Liberty views committed from a rebuild that had lost its
 row fill; ab9fd6c adds the views of that run's build and records, and changes
-no source, constraint or flow file. The two runs built byte-equal databases,
-GDS and views.
+no source, constraint or flow file. The two runs built byte-equal databases
+up to detailed routing, and byte-equal GDS, DEF, netlists, SPEF and views.
 
 Release 1.2 adds to release 1.1:
 
