@@ -224,8 +224,6 @@ module bdm_estimator #(
       buf_release <= '0;
       done_delay <= 1'b0;
       ev_done <= 1'b0;
-      last_freq <= '0;
-      last_level <= '0;
     end else begin
       pass_start <= 1'b0;
       buf_release <= '0;

@@ -25,6 +25,9 @@ module bdm_spi (
   logic        last_write_edge;
   logic        load_edge;
   logic        read_frame;
+  logic        rd_pending;
+  logic        rd_request;
+  logic        rd_sent;
 
   assign frame_rst_n = rst_n & ~spi_cs_n;
 
@@ -33,6 +36,11 @@ module bdm_spi (
   assign load_edge = edge_count == 6'd15;
   assign last_write_edge = edge_count == 6'd23;
   assign read_frame = command[7];
+
+  // a read sends its request only when the last one was answered, and returns data only for its own request,
+  // since a single toggle cannot tell an old acknowledge from a new one once two requests are out
+  assign rd_pending = ack_sync != rd_toggle;
+  assign rd_request = last_command_edge && command[6] && !discard && !rd_pending;
 
   // frame logic
   always_ff @(posedge spi_sck or negedge frame_rst_n) begin
@@ -64,13 +72,21 @@ module bdm_spi (
     if (!frame_rst_n) begin
       miso_shift <= '0;
     end else if (load_edge && read_frame) begin
-      miso_shift <= (ack_sync == rd_toggle) ? rd_data : 16'h0000;
+      miso_shift <= (rd_sent && !rd_pending) ? rd_data : 16'h0000;
     end else begin
       miso_shift <= {miso_shift[14:0], 1'b0};
     end
   end
 
   assign spi_miso = miso_shift[15];
+
+  always_ff @(posedge spi_sck or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      rd_sent <= 1'b0;
+    end else if (last_command_edge) begin
+      rd_sent <= rd_request;
+    end
+  end
 
   // discard of a frame cut by rst_n
   always_ff @(posedge spi_sck or posedge spi_cs_n) begin
@@ -94,7 +110,7 @@ module bdm_spi (
     if (!rst_n) begin
       rd_toggle <= 1'b0;
       rd_addr <= '0;
-    end else if (last_command_edge && command[6] && !discard) begin
+    end else if (rd_request) begin
       rd_toggle <= ~rd_toggle;
       rd_addr <= {command[5:0], spi_mosi};
     end

@@ -38,6 +38,10 @@ module bdm_writer (
   logic signed [7:0]  sample_q;
   logic               sample_valid;
   logic               sample_live;
+  logic               sample_enable;
+  logic [15:0]        sample_seed;
+  logic [11:0]        sample_level;
+  logic [7:0]         sample_scale;
   logic               armed;
   logic               burst_active;
   logic               burst_kept;
@@ -142,8 +146,24 @@ module bdm_writer (
     end
   end
 
+  // the registers as they were before the edge that took the sample, so that a write applied on that edge
+  // reaches only the samples after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_enable <= 1'b1;
+      sample_seed <= 16'hACE1;
+      sample_level <= 12'h32A;
+      sample_scale <= 8'h40;
+    end else begin
+      sample_enable <= cfg_enable;
+      sample_seed <= cfg_seed;
+      sample_level <= cfg_level;
+      sample_scale <= cfg_scale;
+    end
+  end
+
   // framing
-  assign take = sample_valid && armed && cfg_enable;
+  assign take = sample_valid && armed && sample_enable;
   assign burst_first = take && !burst_active;
   assign fill_free = !buf_filling[fill_buf] && !buf_full[fill_buf];
   assign accept = burst_first && fill_free;
@@ -151,7 +171,7 @@ module bdm_writer (
   assign keep = accept || (take && burst_active && burst_kept);
   assign burst_last = take && burst_active && sample_count == 12'd4095;
   assign truncate = burst_active && burst_kept && !sample_valid;
-  assign abandon = burst_active && burst_kept && !cfg_enable;
+  assign abandon = burst_active && burst_kept && !sample_enable;
   assign sample_index = burst_active ? sample_count : 12'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,10 +192,10 @@ module bdm_writer (
       ev_overrun <= 1'b0;
       ev_trunc <= 1'b0;
     end else begin
-      armed <= cfg_enable && (armed || (sample_live && !sample_valid));
+      armed <= sample_enable && (armed || (sample_live && !sample_valid));
       ev_overrun <= overrun;
       ev_trunc <= truncate;
-      if (!cfg_enable || !sample_valid || burst_last) begin
+      if (!sample_enable || !sample_valid || burst_last) begin
         burst_active <= 1'b0;
         sample_count <= '0;
       end else if (take) begin
@@ -221,7 +241,7 @@ module bdm_writer (
   assign buf_state1 = buf_full[1] ? {1'b1, buf_processing[1]} : {1'b0, buf_filling[1]};
 
   // pilot chips, two generator steps per sample
-  assign chip_state = burst_active ? lfsr : cfg_seed;
+  assign chip_state = burst_active ? lfsr : sample_seed;
   assign chip_i = chip_state[15] ^ chip_state[14] ^ chip_state[12] ^ chip_state[3];
   assign chip_q = chip_state[14] ^ chip_state[13] ^ chip_state[11] ^ chip_state[2];
 
@@ -311,9 +331,9 @@ module bdm_writer (
         scale_store[b] <= '0;
       end
     end else if (accept) begin
-      seed_store[fill_buf] <= cfg_seed;
-      level_store[fill_buf] <= cfg_level;
-      scale_store[fill_buf] <= cfg_scale;
+      seed_store[fill_buf] <= sample_seed;
+      level_store[fill_buf] <= sample_level;
+      scale_store[fill_buf] <= sample_scale;
     end
   end
 
@@ -454,7 +474,7 @@ module bdm_writer (
   assign ctx_level = level_store[ctx_buf];
   assign ctx_scale = scale_store[ctx_buf];
 
-  assign writer_busy = func_hold || in_valid || sample_valid || !sample_live || (armed != cfg_enable)
+  assign writer_busy = func_hold || in_valid || sample_valid || !sample_live || (armed != sample_enable) || (sample_enable != cfg_enable)
                        || burst_active || mem_wr_en || seg_end || product_busy || product_done || buf_ready
                        || ev_overrun || ev_trunc || buf_release != 2'b00;
 
