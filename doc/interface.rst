@@ -144,7 +144,9 @@ Sample input
 ------------
 
 A sample is a rising ``in_clk`` edge with ``in_valid`` high. I and Q are
-signed 8-bit values.
+signed 8-bit values. ``in_clk`` may stop and restart between any two edges, and
+the CLK domain holds its state meanwhile. Every count of CLK cycles in the
+Clary-BDM documents counts ``in_clk`` edges.
 
 A burst is 4,096 consecutive samples. If ``in_valid`` is still high at the
 sample after the 4,096th, that sample is the first of the next burst, so no gap
@@ -153,11 +155,12 @@ the engine when the burst is complete. The engine takes full buffers in the
 order they were completed, and a full buffer waits while the engine is busy. A
 buffer is free again after the last read of its output pass.
 
-The writer is armed only after it has sampled ``in_valid`` low at least once
-since the last of these events: the end of ``rst_n``, the end of a BIST hold-off,
-and CONTROL.ENABLE being 0. While the writer is not armed, samples are ignored
-and not counted. A burst whose start was missed is therefore ignored whole, and
-so is every burst that follows it back to back with ``in_valid`` held high.
+The writer is armed only after it has sampled ``in_valid`` low, with
+CONTROL.ENABLE at 1, at least once since the last of these events: the end of
+``rst_n``, the end of a BIST hold-off, and CONTROL.ENABLE being 0. While the
+writer is not armed, samples are ignored and not counted. A burst whose start
+was missed is therefore ignored whole, and so is every burst that follows it
+back to back with ``in_valid`` held high.
 
 Number the rising ``in_clk`` edges after ``rst_n`` rises as edges 1, 2, 3 and
 so on. The CLK domain leaves reset at edge 2, and edge 3 is the first cycle
@@ -193,8 +196,9 @@ These rules decide what happens to a burst:
      - That burst is abandoned and its buffer freed. Nothing is counted or
        reported.
 
-OVERRUN and TRUNC are counted within 4 CLK cycles after the first sample of the
-dropped burst, or after the first cycle with ``in_valid`` low, at the pads.
+OVERRUN is set and counted on the second CLK edge after the edge that takes the
+dropped burst's first sample, and TRUNC on the second CLK edge after the edge
+that samples ``in_valid`` low.
 
 PILOT_SEED, PILOT_LEVEL and SOFT_SCALE are copied into the burst's context at
 its first sample and used by every pass of that burst. A later write affects
@@ -315,10 +319,12 @@ The access rules are these:
 * Every register is set to its reset value by ``rst_n``.
 
 STATUS gives the state of each buffer as 0 free, 1 filling, 2 full and waiting,
-and 3 in process. A buffer is filling from the first sample of an accepted
-burst, full from its 4,096th sample, and in process from the moment the engine
-takes it until the last read of its output pass. Engine busy is high from the
-moment the engine takes a buffer until its output pass has ended.
+and 3 in process. A buffer is filling from the CLK edge after the one that takes
+its burst's first sample. It is full from the ninth edge after the one that
+takes the 4,096th sample, when its frequency sum is final. It is in process
+from the edge on which the engine takes it, the tenth after the 4,096th sample
+when the engine is free, until the last read of its output pass. Engine busy is
+high from that edge until the buffer's output pass has ended.
 
 LAST_FREQ and LAST_LEVEL hold the final w and pa of a burst, as used in its
 output pass. They change for burst k no later than IRQ_STATUS.DONE sets for it,
@@ -327,11 +333,13 @@ burst k's values.
 
 Writes and reads cross between SCK and CLK. A write is applied on a single CLK
 edge, between two and four CLK periods after the 24th rising SCK edge of its
-frame. A read takes a snapshot of the register on a single CLK edge, between two
-and four CLK periods after the 8th rising SCK edge of its frame. The snapshot
-holds every change registered before that edge, and a change registered at the
-same edge is seen by the next read. A read frame that follows a write frame
-returns the written value.
+frame. A write needs ``in_clk`` running. A write frame that ends while
+``in_clk`` is stopped is applied within four CLK periods after the clock
+restarts, and no other write frame may end before then. A read takes a snapshot
+of the register on a single CLK edge, between two and four CLK periods after
+the 8th rising SCK edge of its frame. The snapshot holds every change registered
+before that edge, and a change registered at the same edge is seen by the next
+read. A read frame that follows a write frame returns the written value.
 
 
 Interrupt
@@ -343,8 +351,9 @@ write of 1 or by ``rst_n``.
 ================  ============================================================
 Bit               Set by
 ================  ============================================================
-DONE              a completed output pass, within two CLK cycles after
-                  ``out_valid`` falls at the end of the burst's 2,048th word
+DONE              a completed output pass, on the CLK edge after the one on
+                  which ``out_valid`` falls at the end of the burst's 2,048th
+                  word
 OVERRUN           a burst dropped because both buffers were held
 TRUNC             an accepted burst cut short by ``in_valid``
 ================  ============================================================
@@ -425,7 +434,8 @@ These frame rules apply:
 * A write frame with fewer than 24 rising edges is discarded.
 * A read frame cut short changes nothing.
 * A frame during which ``rst_n`` is low, at or after its first rising SCK edge,
-  is discarded whole. No write is made, and a read returns 0x0000.
+  is discarded whole. No write is made, and MISO is low from the fall of
+  ``rst_n`` to the end of the frame.
 * ``spi_cs_n`` falls at least 20 ns before the first rising SCK edge, rises at
   least 20 ns after the last falling edge, and stays high at least 40 ns between
   frames.
@@ -436,8 +446,8 @@ Test access port
 
 The TAP follows IEEE 1149.1 and runs on TCK. Its instruction register has 4
 bits, captures 0b0001 in Capture-IR, and is shifted least significant bit first.
-Test-Logic-Reset, reached by TMS or by ``trst_n``, selects IDCODE. The new
-instruction takes effect on the falling TCK edge in Update-IR.
+Test-Logic-Reset, reached by TMS or by ``trst_n``, selects IDCODE and sets run
+to 0. The new instruction takes effect on the falling TCK edge in Update-IR.
 
 ===========  ==============  ===========================  =====  ==================
 IR code      Instruction     Data register                Bits   Outputs driven by
@@ -483,11 +493,11 @@ buffer 0   buffer 1  buffer 0   buffer 1  buffer 0   buffer 1  buffer 0   buffer
 Run is stored whether or not BIST is selected. A March starts when BIST is
 selected and run is 1, after the hold-off has put the functional logic in its
 reset state, and it clears done and the fail bits as it starts. The March takes
-10,240 CLK cycles, and done rises one cycle after the last compare is
-registered. Each Update-DR of the MBIST register sets run again, so a host that
-polls done shifts in run = 1. Run = 0 stops the March, and a later run = 1
-starts it again from the beginning. A fail bit is sticky until the next March
-starts.
+10,240 CLK cycles. Done rises at most 10,260 CLK cycles after the later of the
+selection and the Update-DR that sets run, and reads as 1 two TCK cycles later.
+Each Update-DR of the MBIST register sets run again, so a host that polls done
+shifts in run = 1. Run = 0 stops the March, and a later run = 1 starts it again
+from the beginning. A fail bit is sticky until the next March starts.
 
 ``tdo`` changes on the falling TCK edge and is driven only in Shift-IR and
 Shift-DR.
@@ -516,22 +526,22 @@ The register runs around the pad ring from TDI to TDO. Bit 42 is next to TDI
 and bit 0 next to TDO, and the register is shifted bit 0 first, as the other
 data registers are.
 
-=====  =================  ======  =====  =====  ==================  ======  ======
-Bit    Port               Cell    Edge   Bit    Port                Cell    Edge
-=====  =================  ======  =====  =====  ==================  ======  ======
-42     ``rst_n``          input   south  20     ``spi_miso``        output  north
-41-34  ``in_q[0]`` to     input   west   19     ``test_mode``       input   north
+=====  =================  ======  =====  =====  ===================  ======  ======
+Bit    Port               Cell    Edge   Bit    Port                 Cell    Edge
+=====  =================  ======  =====  =====  ===================  ======  ======
+42     ``rst_n``          input   south  20     ``spi_miso``         output  north
+41-34  ``in_q[0]`` to     input   west   19     ``test_mode``        input   north
        ``in_q[7]``
-33     ``in_valid``       input   west   18     ``irq``             output  north
-32     ``in_clk``         clock   west   17-10  ``out_soft[7]`` to  output  east
+33     ``in_valid``       input   west   18     ``irq``              output  north
+32     ``in_clk``         clock   west   17-10  ``out_soft[7]`` to   output  east
                                                 ``out_soft[0]``
-31-24  ``in_i[0]`` to     input   west   9      ``out_clk``         output  east
+31-24  ``in_i[0]`` to     input   west   9      ``out_clk``          output  east
        ``in_i[7]``
-23     ``spi_sck``        clock   north  8      ``out_valid``       output  east
-22     ``spi_cs_n``       input   north  7-0    ``out_soft[15]`` to output  east
+23     ``spi_sck``        clock   north  8      ``out_valid``        output  east
+22     ``spi_cs_n``       input   north  7-0    ``out_soft[15]`` to  output  east
                                                 ``out_soft[8]``
 21     ``spi_mosi``       input   north
-=====  =================  ======  =====  =====  ==================  ======  ======
+=====  =================  ======  =====  =====  ===================  ======  ======
 
 Each range runs in the order of the table (``in_q[0]`` is bit 41 and ``in_q[7]``
 bit 34, ``out_soft[7]`` is bit 17 and ``out_soft[0]`` bit 10, ``out_soft[15]`` is
@@ -607,7 +617,12 @@ Resets
      - Holds the writer, lanes, estimator and packer in their reset state while
        BIST is selected, with the effect on bursts that ``rst_n`` has.
      - registers, counters, IRQ_STATUS, SPI, TAP
-     - Lasts from the selection until the exit sequence ends.
+     - Lasts from the selection until the exit sequence ends. ``out_valid``
+       falls on the fourth CLK edge after the selection. After the
+       deselection, a burst whose first sample is on the ninth CLK edge or
+       later, with ``in_valid`` low on the edge before, is accepted. Both
+       counts start at a change of ``test_mode`` or at the falling TCK edge in
+       Update-IR.
 
 If BIST is still selected when ``rst_n`` is released, the hold-off starts
 again, and a March runs if run is 1. After ``trst_n``, the MBIST register shows done
@@ -646,15 +661,17 @@ Where two requests meet on one register, buffer or port, the outcome is this:
    * - STATUS, LAST_FREQ or LAST_LEVEL read while they change
      - The snapshot holds the values before its edge.
    * - SPI frame during ``rst_n``
-     - Discarded whole. No write is made and a read returns 0x0000.
+     - Discarded whole. No write is made, and MISO is low from the fall of
+       ``rst_n`` to the end of the frame.
    * - Write committed in SCK but not yet applied in CLK when ``rst_n`` falls
      - Lost. The register keeps its reset value.
    * - SPI frames in turn
      - Applied in frame order. Only one frame is in flight at a time.
    * - BIST selected while a burst is written, waiting or in a pass
-     - Every burst in the chip is lost, ``out_valid`` falls at once and
-       nothing is counted or reported. Registers and counters keep their
-       values. After the hold-off the writer waits for ``in_valid`` low.
+     - Every burst in the chip is lost, ``out_valid`` falls on the fourth CLK
+       edge after the selection, and nothing is counted or reported.
+       Registers and counters keep their values. After the hold-off the
+       writer waits for ``in_valid`` low.
    * - BIST deselected (``test_mode`` low, an instruction update or ``trst_n``)
        during a March
      - The March stops before A_BIST_EN falls, and the functional logic is

@@ -237,9 +237,11 @@ In the output pass the soft values are::
     soft_q = sat(-8, 7, (z.im*gs) >>> 16)
     symbol byte = {soft_i[3:0], soft_q[3:0]}
 
-The soft value is truncated, not rounded, so its sign bit always equals the
-lane's decision. A rounding term would map small negative values of z to 0 and
-double the symbol error rate read from the sign bits.
+The soft value is truncated, not rounded, so its sign bit equals the lane's
+decision. The exception is gs = 0, which arises when scale * 4096 is below da
+(with SOFT_SCALE 0 whenever da is above 0), and then every soft value is 0. A
+rounding term would map small negative values of z to 0 and double the symbol
+error rate read from the sign bits.
 
 Refinement update
 ~~~~~~~~~~~~~~~~~
@@ -332,7 +334,7 @@ A sum of N terms, each within plus or minus 2^(b-1), fits b + ceil(log2(N))
 bits signed. Each accumulator is given the width that this bound and the range
 of its terms set:
 
-* C: each part of t[n] lies in -254 to 256, which takes 10 bits, and a segment
+* C: each part of t[n] lies in -256 to 256, which takes 10 bits, and a segment
   has 256 terms, so 10 + 8 = 18 bits.
 * F: A takes 14 bits, each product 28, the sum of two products 29, and 15
   terms need 4 more, so 32 bits (15 x 2^27 is below 2^31).
@@ -361,11 +363,33 @@ Pull-in range and performance
 
 The frequency estimate is the angle of a product of consecutive segment
 correlations, so it is unambiguous only while the phase step between segments
-lies within plus or minus pi. The pull-in range is therefore ``|w| < 32768`` in
-24-bit phase units per symbol, which is a step of up to, but not including, pi
-per 256 symbols. The symbol error rate expected of the model at the workload's
-noise levels is given by tests/cases/workload_summary.txt, written by
-model/gen_cases.py.
+lies within plus or minus pi. The ambiguity limit is therefore ``|w| = 32768``
+in 24-bit phase units per symbol, a step of pi per 256 symbols. The data's
+self-noise in the segment correlations disturbs the estimate, and bursts are
+lost short of that limit. The pull-in range, in which bursts are demodulated,
+is ``|w| <= 31500``. There at most one noiseless burst in 1,000 at the default
+PILOT_LEVEL has symbol errors, and above it the share rises steeply:
+
+=========  ====================================
+``|w|``    Bursts with symbol errors, of 2,000
+=========  ====================================
+16,000     0
+24,000     0
+28,000     1
+30,000     2
+31,000     2
+31,500     2
+32,000     9
+32,250     80
+32,500     313
+32,750     905
+=========  ====================================
+
+Each burst is noiseless, with amplitude 30 per axis, random data and phase, and
+PILOT_SEED, PILOT_LEVEL and SOFT_SCALE at their reset values. The sign of w
+alternates from burst to burst. ``python3 model/pull_in.py`` prints the table.
+The symbol error rate expected of the model at the workload's noise levels is
+given by tests/cases/workload_summary.txt, written by model/gen_cases.py.
 
 
 Units
