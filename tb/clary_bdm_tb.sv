@@ -158,13 +158,20 @@ module clary_bdm_tb #(
       fail($sformatf("%s: got %h, expected %h", what, got, expected));
   endfunction
 
-  // clock
+  // clock, which stops low and restarts on its own edge grid
+  bit in_clk_stopped = 1'b0;
+  int edges_missed = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     function_period_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
-      in_clk = ~in_clk;
+      if (in_clk_stopped && !in_clk) begin
+        #(period_ns / 2.0);
+        edges_missed++;
+      end else
+        in_clk = ~in_clk;
     end
   end
 
@@ -193,11 +200,11 @@ module clary_bdm_tb #(
   endtask
 
   function automatic realtime edge_time(input int edge_cycle);
-    return (edge_cycle + 0.5) * period_ns;
+    return (edge_cycle + edges_missed + 0.5) * period_ns;
   endfunction
 
   function automatic int first_edge_after(input realtime moment);
-    return int'($floor(moment / period_ns - 0.5)) + 1;
+    return int'($floor(moment / period_ns - 0.5)) + 1 - edges_missed;
   endfunction
 
   // watchdog
@@ -931,6 +938,23 @@ module clary_bdm_tb #(
     return default_burst < 0 ? 0 : default_burst;
   endfunction
 
+  // a workload burst whose configuration differs from the default burst's in the given word alone
+  function automatic int burst_differing(input int word);
+    int base;
+    int differences;
+    base = require_default_burst();
+    for (int b = 0; b < BURSTS; b++) begin
+      differences = 0;
+      for (int w = 0; w < 3; w++)
+        if (cfg_mem[3*b + w][15:0] != cfg_mem[3*base + w][15:0])
+          differences += (w == word) ? 1 : 2;
+      if (differences == 1)
+        return b;
+    end
+    fail($sformatf("no workload burst differs from the default burst in configuration word %0d alone", word));
+    return base;
+  endfunction
+
   // power-on, with falling reset edges so that asynchronous resets act while the clocks wait
   task automatic power_on();
     #(1.0);
@@ -1084,6 +1108,15 @@ module clary_bdm_tb #(
     spi_write(REG_IRQ_STATUS, 16'h0007);
   endtask
 
+  // a write applied on the given edge, by the delay that measure_delays found
+  task automatic write_on_edge(input int apply_edge, input int step, input logic [6:0] address,
+                               input logic [15:0] data);
+    timed_write(apply_edge, -write_delay, step, address, data);
+    if (first_edge_after(spi_commit_at) + write_delay != apply_edge)
+      fail($sformatf("write to %02h meant for edge %0d applied on edge %0d", address, apply_edge,
+                     first_edge_after(spi_commit_at) + write_delay));
+  endtask
+
   // a truncated burst of a few samples, with the timed write racing the drop
   task automatic truncation_race(input int offset, input int step, input logic [6:0] address,
                                  input logic [15:0] data, output logic [15:0] result,
@@ -1130,6 +1163,11 @@ module clary_bdm_tb #(
     int burst;
     int done_edge;
     bit clear_first;
+    int low_edge;
+    int seed_burst;
+    int level_burst;
+    logic [15:0] counts [3];
+    string cases [4];
 
     // reset values over the whole address space
     $display("registers: reset values");
@@ -1176,6 +1214,51 @@ module clary_bdm_tb #(
     spi_frame(1'b0, REG_PILOT_SEED, 16'h2468, 29, data);
     spi_frame(1'b1, REG_PILOT_SEED, 16'h0000, 37, data);
     check_equal("read with extra edges", data, 16'h2468);
+
+    // reads with in_clk stopped, the second while the first still waits for its snapshot
+    $display("registers: reads with in_clk stopped");
+    spi_write(REG_IRQ_ENABLE, 16'h0007);
+    spi_check(REG_IRQ_ENABLE, 16'h0007);
+    in_clk_stopped = 1'b1;
+    #(period_ns);
+    spi_read(REG_ID, data);
+    check_equal("ID read with in_clk stopped", data, 16'h0000);
+    spi_read(REG_PILOT_SEED, data);
+    check_equal("second read with in_clk stopped, PILOT_SEED", data, 16'h0000);
+    in_clk_stopped = 1'b0;
+    wait_cycles(10);
+    spi_read(REG_PILOT_SEED, data);
+    check_equal("PILOT_SEED read after in_clk restarted", data, 16'h2468);
+    spi_read(REG_ID, data);
+    check_equal("ID read after in_clk restarted", data, 16'hB0D1);
+    spi_check(REG_IRQ_ENABLE, 16'h0007);
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+
+    // in_clk stops after the 11th SCK edge of a read of 40, whose address bit 6 stays in the command register
+    // to the end of the frame, and restarts just after the 8th edge of the next read. That read has in_clk
+    // through its whole turnaround, so it must return the register
+    $display("registers: read with in_clk restarted after its 8th SCK edge");
+    fork
+      begin
+        spi_read(7'h40, data);
+        check_equal("read of address 40 with in_clk stopped after its 11th SCK edge", data, 16'h0000);
+        spi_read(REG_PILOT_SEED, data);
+        check_equal("PILOT_SEED read with in_clk restarted after its 8th SCK edge", data, 16'h2468);
+      end
+      begin
+        wait (spi_cs_n == 1'b0);
+        wait (spi_edge == 11);
+        #(5.0);
+        in_clk_stopped = 1'b1;
+        wait (spi_cs_n == 1'b1);
+        wait (spi_cs_n == 1'b0);
+        wait (spi_edge == 8);
+        #(5.0);
+        in_clk_stopped = 1'b0;
+      end
+    join
+    wait_cycles(10);
+    spi_check(REG_PILOT_SEED, 16'h2468);
 
     // counters, status and interrupt around a burst
     $display("registers: burst counter, status and irq");
@@ -1326,6 +1409,81 @@ module clary_bdm_tb #(
       results[k] = (record_mismatches[k] == 0) ? 1 : 0;
     end
     check_order("write against first sample (1 = old value applied)", results, 1);
+
+    // the writer takes the edge that applies ENABLE = 1 with ENABLE still 0, so that edge's low in_valid does
+    // not arm it and the burst after it is missed whole
+    $display("registers: enable applied on the single low edge between two bursts");
+    for (int c = 0; c < 3; c++) begin
+      spi_read(REG_BURST_COUNT + 7'(c), data);
+      counts[c] = data;
+    end
+    low_edge = cycle + 1000;
+    fork
+      begin
+        at_cycle(low_edge - 601);
+        drive_samples(burst, 600);
+        idle_inputs();
+        next_drive();
+        drive_samples(burst, SAMPLES);
+        idle_inputs();
+      end
+      begin
+        at_cycle(low_edge - 400);
+        spi_write(REG_CONTROL, 16'h0000);
+        write_on_edge(low_edge, 0, REG_CONTROL, 16'h0001);
+        at_cycle(low_edge + 1000);
+        spi_read(REG_STATUS, data);
+        check_equal("STATUS in a burst after ENABLE set on the single low edge before it", data, 16'h0000);
+      end
+    join
+    at_cycle(low_edge + SAMPLES + LATENCY_LIMIT + WORDS + 100);
+    spi_read(REG_BURST_COUNT, data);
+    check_equal("BURST_COUNT after a burst that followed ENABLE set on its single low edge", data, counts[0]);
+    counts[0] = data;
+    spi_read(REG_TRUNC_COUNT, data);
+    check_equal("TRUNC_COUNT after a burst that followed ENABLE set on its single low edge", data, counts[2]);
+
+    // writes applied on the edge of a first sample take effect from the next burst, and ENABLE cleared on
+    // the edge of a 4,096th sample leaves that burst complete
+    $display("registers: writes on the edges of the first and last samples");
+    seed_burst = burst_differing(0);
+    level_burst = burst_differing(1);
+    cases = '{"PILOT_SEED applied on the edge of the first sample",
+              "PILOT_LEVEL applied on the edge of the first sample",
+              "SOFT_SCALE applied on the edge of the first sample",
+              "PILOT_SEED applied on the edge before the first sample"};
+    write_config(burst);
+    start = cycle + 300;
+    fork
+      begin
+        burst_at(start, burst, RECORD, 16);
+        burst_at(start + INTERVAL, seed_burst, RECORD, 17);
+        burst_at(start + 2*INTERVAL, level_burst, RECORD, 18);
+        burst_at(start + 3*INTERVAL, seed_burst, RECORD, 19);
+      end
+      begin
+        write_on_edge(start, 0, REG_PILOT_SEED, cfg_mem[3*seed_burst][15:0]);
+        write_on_edge(start + INTERVAL, 1, REG_PILOT_LEVEL, cfg_mem[3*level_burst + 1][15:0]);
+        spi_write(REG_PILOT_SEED, cfg_mem[3*burst][15:0]);
+        write_on_edge(start + 2*INTERVAL, 2, REG_SOFT_SCALE, cfg_mem[3*burst + 2][15:0] ^ 16'h0070);
+        write_config(burst);
+        write_on_edge(start + 3*INTERVAL - 1, 3, REG_PILOT_SEED, cfg_mem[3*seed_burst][15:0]);
+        write_on_edge(start + 3*INTERVAL + SAMPLES - 1, 4, REG_CONTROL, 16'h0000);
+        spi_write(REG_CONTROL, 16'h0001);
+      end
+    join
+    wait_idle(start + 3*INTERVAL + SAMPLES + LATENCY_LIMIT + WORDS + 100);
+    foreach (cases[k])
+      if (!record_done[16 + k] && k == 3)
+        fail("burst with ENABLE cleared on the edge of its 4,096th sample not out");
+      else if (!record_done[16 + k])
+        fail($sformatf("%s: burst not out", cases[k]));
+      else if (record_mismatches[16 + k] != 0)
+        fail($sformatf("%s: %0d words differ", cases[k], record_mismatches[16 + k]));
+    spi_read(REG_BURST_COUNT, data);
+    check_equal("BURST_COUNT with ENABLE cleared on the edge of a 4,096th sample", data, counts[0] + 4);
+    spi_check(REG_OVERRUN_COUNT, counts[1]);
+    spi_check(REG_TRUNC_COUNT, counts[2]);
   endtask
 
   // overrun and truncation
@@ -1912,6 +2070,14 @@ module clary_bdm_tb #(
   task automatic test_mbist();
     logic [63:0] captured;
     int start;
+    logic [15:0] data;
+    logic [15:0] kept [REGISTERS];
+    int burst;
+    int reported;
+    int fall_edge;
+    logic [15:0] count;
+    bit counted;
+    string outcome;
 
     $display("mbist: TAP registers");
     tap_check_idcode();
@@ -1980,6 +2146,76 @@ module clary_bdm_tb #(
     burst_at(cycle + 20, 5);
     wait_outputs(1, last_edge + LATENCY_LIMIT + WORDS + 50);
     check_status(5);
+
+    // BIST selected with run = 0 holds the functional logic and starts no March
+    $display("mbist: hold-off without a March");
+    spi_write(REG_IRQ_ENABLE, 16'h0002);
+    next_drive();
+    drive_samples(7, 32);
+    idle_inputs();
+    wait_cycles(10);
+    spi_check(REG_TRUNC_COUNT, 16'h0001);
+    spi_check(REG_IRQ_STATUS, 16'h0005);
+    for (int a = 0; a < REGISTERS; a++) begin
+      spi_read(7'(a), data);
+      kept[a] = data;
+    end
+    tap_load(IR_MBIST);
+    tap_dr(10, 64'h0, captured);
+    check_equal("MBIST register before the hold-off", captured[9:0], 10'h000);
+    test_mode = 1'b1;
+    wait_cycles(200);
+    test_mode = 1'b0;
+    wait_cycles(10);
+    tap_load(IR_IDCODE);
+    for (int a = 0; a < REGISTERS; a++) begin
+      spi_read(7'(a), data);
+      check_equal($sformatf("register %02h after a BIST hold-off", 7'(a)), data, kept[a]);
+    end
+
+    // one burst per trial, with BIST selected so that out_valid falls from two edges before the end of the
+    // pass to one edge after it. A counted burst must show in LAST_FREQ and LAST_LEVEL, and a lost one must
+    // leave them as they were
+    $display("mbist: hold-off at the end of an output pass");
+    tap_load(IR_MBIST);
+    tap_dr(10, 64'h0, captured);
+    reported = 5;
+    for (int offset = -2; offset <= 1; offset++) begin
+      burst = (reported == 5) ? 6 : 5;
+      write_config(burst);
+      spi_write(REG_IRQ_STATUS, 16'h0007);
+      spi_read(REG_BURST_COUNT, count);
+      burst_at(cycle + 20, burst);
+      wait_word(0, last_edge + LATENCY_LIMIT + 10);
+      fall_edge = cycle - word_index + WORDS + 1;
+      at_cycle(fall_edge + offset - 4);
+      test_mode = 1'b1;
+      abort_outputs();
+      wait_cycles(20);
+      test_mode = 1'b0;
+      wait_cycles(20);
+
+      spi_read(REG_BURST_COUNT, data);
+      counted = data == count + 16'd1;
+      outcome = counted ? "counted" : "lost";
+      $display("mbist: hold-off %0d edges from the end of the pass, burst %0d %s", offset, burst, outcome);
+      if (!counted && data != count)
+        fail($sformatf("BURST_COUNT went from %0d to %0d over a hold-off", count, data));
+      if (counted && offset < 0)
+        fail($sformatf("burst counted with out_valid held %0d edges before the end of its pass", -offset));
+      spi_read(REG_IRQ_STATUS, data);
+      check_equal($sformatf("IRQ_STATUS after a hold-off %0d edges from the end of the pass, burst %s", offset,
+                            outcome), data, {15'b0, counted});
+      if (counted)
+        reported = burst;
+      spi_read(REG_LAST_FREQ, data);
+      check_equal($sformatf("LAST_FREQ after a hold-off %0d edges from the end of the pass, burst %s", offset,
+                            outcome), data, status_mem[2*reported][15:0]);
+      spi_read(REG_LAST_LEVEL, data);
+      check_equal($sformatf("LAST_LEVEL after a hold-off %0d edges from the end of the pass, burst %s", offset,
+                            outcome), data, status_mem[2*reported + 1][15:0]);
+    end
+    tap_load(IR_IDCODE);
   endtask
 
   // forwarded clock, and the soft output as the hub samples it
