@@ -440,6 +440,8 @@ module clary_bdm_tb #(
   bit spi_busy = 1'b0;
   logic [31:0] spi_tail = '0;
   bit spi_tail_set = 1'b0;
+  logic [15:0] spi_payload = '0;
+  bit spi_payload_set = 1'b0;
 
   task automatic spi_frame(input bit read, input logic [6:0] address, input logic [15:0] data,
                            input int edges, output logic [15:0] read_data);
@@ -466,6 +468,8 @@ module clary_bdm_tb #(
       bits = {1'b0, address, data, 8'($urandom), 32'($urandom)};
     if (spi_tail_set)
       bits[39:8] = spi_tail;
+    if (spi_payload_set)
+      bits[55:40] = spi_payload;
     read_data = '0;
     spi_edge = 0;
     if (!read && address == REG_IRQ_ENABLE && data[2:0] != 0)
@@ -1233,6 +1237,22 @@ module clary_bdm_tb #(
     check_equal("ID read after in_clk restarted", data, 16'hB0D1);
     spi_check(REG_IRQ_ENABLE, 16'h0007);
     spi_write(REG_IRQ_ENABLE, 16'h0000);
+
+    // write with in_clk stopped, then a read with ones on MOSI bits 9 to 24 before the clock restarts
+    $display("registers: write with in_clk stopped");
+    in_clk_stopped = 1'b1;
+    #(period_ns);
+    spi_write(REG_PILOT_SEED, 16'h1D2E);
+    spi_payload = 16'hFFFF;
+    spi_payload_set = 1'b1;
+    spi_read(REG_ID, data);
+    spi_payload_set = 1'b0;
+    check_equal("ID read after a write with in_clk stopped", data, 16'h0000);
+    in_clk_stopped = 1'b0;
+    wait_cycles(4);
+    spi_read(REG_PILOT_SEED, data);
+    check_equal("PILOT_SEED written with in_clk stopped, read after the restart", data, 16'h1D2E);
+    spi_write(REG_PILOT_SEED, 16'h2468);
 
     // in_clk stops after the 11th SCK edge of a read of 40, whose address bit 6 stays in the command register
     // to the end of the frame, and restarts just after the 8th edge of the next read. That read has in_clk
@@ -2191,7 +2211,17 @@ module clary_bdm_tb #(
       at_cycle(fall_edge + offset - 4);
       test_mode = 1'b1;
       abort_outputs();
-      wait_cycles(20);
+
+      // out_valid at the pads just after each edge, high after the third and low after the fourth. The pass
+      // itself ends on the third edge at offset 1, so that trial is not checked
+      for (int k = 1; k <= 4; k++) begin
+        @(posedge in_clk);
+        #(period_ns * 0.1);
+        if (offset <= 0 && k >= 3 && out_valid !== (k == 3))
+          fail($sformatf("out_valid %b after CLK edge %0d from BIST selected, expected to fall on the fourth",
+                         out_valid, k));
+      end
+      wait_cycles(16);
       test_mode = 1'b0;
       wait_cycles(20);
 
