@@ -22,7 +22,7 @@ set margins {
     soft_outputs {slow_1p08V_125C {0.05 0.05} typ_1p20V_25C {0.05 0.05} fast_1p32V_m40C {0.05 0.05}}
     spi_inputs {slow_1p08V_125C {0.45 0.30} typ_1p20V_25C {0.30 0.20} fast_1p32V_m40C {0.25 0.15}}
     spi_output {slow_1p08V_125C {0.05 0.15} typ_1p20V_25C {0.05 0.10} fast_1p32V_m40C {0.05 0.10}}
-    tap_inputs {slow_1p08V_125C {0.50 0.30} typ_1p20V_25C {0.35 0.20} fast_1p32V_m40C {0.25 0.15}}
+    tap_inputs {slow_1p08V_125C {0.55 0.35} typ_1p20V_25C {0.35 0.20} fast_1p32V_m40C {0.25 0.15}}
     tap_output {slow_1p08V_125C {0.20 1.75} typ_1p20V_25C {0.20 1.20} fast_1p32V_m40C {0.15 0.85}}
 }
 

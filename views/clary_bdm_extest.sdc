@@ -2265,6 +2265,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_spi.rd_addr[4]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[5]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_spi.rd_sent_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_toggle_reg/RESET_B}]\
            [get_pins {u_core.u_spi.read_frame_reg/RESET_B}]\
            [get_pins {u_core.u_spi.spi_miso_reg/RESET_B}]\
@@ -3390,6 +3391,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_writer.sample_count[7]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[8]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[9]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_enable_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[2]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[3]_reg/RESET_B}]\
@@ -3397,6 +3399,18 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_writer.sample_i[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_live_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[2]_reg/RESET_B}]\
@@ -3405,6 +3419,30 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_writer.sample_q[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[12]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[13]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[14]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[15]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_valid_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[0]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[10]_reg/RESET_B}]\
@@ -5679,6 +5717,7 @@ set_false_path -hold\
            [get_pins {u_core.u_spi.rd_addr[4]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[5]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_spi.rd_sent_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_toggle_reg/RESET_B}]\
            [get_pins {u_core.u_spi.read_frame_reg/RESET_B}]\
            [get_pins {u_core.u_spi.spi_miso_reg/RESET_B}]\
@@ -6804,6 +6843,7 @@ set_false_path -hold\
            [get_pins {u_core.u_writer.sample_count[7]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[8]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[9]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_enable_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[2]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[3]_reg/RESET_B}]\
@@ -6811,6 +6851,18 @@ set_false_path -hold\
            [get_pins {u_core.u_writer.sample_i[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_live_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[2]_reg/RESET_B}]\
@@ -6819,6 +6871,30 @@ set_false_path -hold\
            [get_pins {u_core.u_writer.sample_q[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[12]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[13]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[14]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[15]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_valid_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[0]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[10]_reg/RESET_B}]\

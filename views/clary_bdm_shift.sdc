@@ -2305,6 +2305,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_spi.rd_addr[4]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[5]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_spi.rd_sent_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_toggle_reg/RESET_B}]\
            [get_pins {u_core.u_spi.read_frame_reg/RESET_B}]\
            [get_pins {u_core.u_spi.spi_miso_reg/RESET_B}]\
@@ -3430,6 +3431,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_writer.sample_count[7]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[8]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[9]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_enable_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[2]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[3]_reg/RESET_B}]\
@@ -3437,6 +3439,18 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_writer.sample_i[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_live_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[2]_reg/RESET_B}]\
@@ -3445,6 +3459,30 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_writer.sample_q[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[12]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[13]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[14]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[15]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_valid_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[0]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[10]_reg/RESET_B}]\
@@ -5701,6 +5739,7 @@ set_false_path -hold\
            [get_pins {u_core.u_spi.rd_addr[4]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[5]_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_addr[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_spi.rd_sent_reg/RESET_B}]\
            [get_pins {u_core.u_spi.rd_toggle_reg/RESET_B}]\
            [get_pins {u_core.u_spi.read_frame_reg/RESET_B}]\
            [get_pins {u_core.u_spi.spi_miso_reg/RESET_B}]\
@@ -6826,6 +6865,7 @@ set_false_path -hold\
            [get_pins {u_core.u_writer.sample_count[7]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[8]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_count[9]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_enable_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[2]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[3]_reg/RESET_B}]\
@@ -6833,6 +6873,18 @@ set_false_path -hold\
            [get_pins {u_core.u_writer.sample_i[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_i[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_level[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_live_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[1]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[2]_reg/RESET_B}]\
@@ -6841,6 +6893,30 @@ set_false_path -hold\
            [get_pins {u_core.u_writer.sample_q[5]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[6]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_q[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_scale[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[0]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[10]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[11]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[12]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[13]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[14]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[15]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[1]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[2]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[3]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[4]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[5]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[6]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[7]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[8]_reg/RESET_B}]\
+           [get_pins {u_core.u_writer.sample_seed[9]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.sample_valid_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[0]_reg/RESET_B}]\
            [get_pins {u_core.u_writer.scale_store[10]_reg/RESET_B}]\
