@@ -204,9 +204,10 @@ check-boundary: $(BSDL_VENV)/parser_$(BSDL_PARSER_VERSION) $(BUILD)/final/clary_
 	$(BSDL_VENV)/bin/python3 flow/check_boundary.py --bsdl views/clary_bdm.bsdl \
 	    --netlist $(BUILD)/1_synth.v --netlist $(BUILD)/final/clary_bdm.v
 
-# clock insertion, utilization, clock-gate share, pinout and signal layers of the finished chip
-check-chip: $(BUILD)/final/clary_bdm.gds
-	tests/chip/run.sh --db $(BUILD)/final/clary_bdm.odb
+# clock insertion on the slow corner's extraction, utilization, clock-gate share, pinout and signal layers of the
+# finished chip
+check-chip: views
+	tests/chip/run.sh --db $(BUILD)/final/clary_bdm.odb --spef $(BUILD)/views/clary_bdm_slow_1p08V_125C.spef
 	python3 flow/check_layers.py $(BUILD)/final/clary_bdm.def --report $(BUILD)/reports/check_layers.txt
 
 # standard-cell power of three bench runs on the routed netlist, and idle SRAM enables
@@ -266,7 +267,13 @@ define run_steps
 	echo "every step of $@ ran and passed"
 endef
 
-.PHONY: signoff signoff-chip signoff-eco
+.PHONY: signoff signoff-chip signoff-eco power-note-commit
+RUN_NAME ?= $(shell git rev-parse --short HEAD)
+POWER_NOTE = python3 flow/power_note.py --run $(RUN_NAME) --power $(BUILD)/power/summary.txt \
+    --chip $(BUILD)/chip/clary_bdm/reports/check_chip.txt --signoff $(SIGNOFF_OUT)/whole/report.json \
+    --ir $(SIGNOFF_OUT)/whole/ir --map $(BUILD)/reports/ir_map.png --map-name images/ir_map.png \
+    --out $(BUILD)/reports/power.rst
+
 signoff: $(FINAL).gds views eco-example
 	$(MAKE) -j2 --output-sync=target signoff-chip signoff-eco
 
@@ -274,7 +281,6 @@ signoff-chip:
 	$(call run_steps,"tests/scan/run.sh --db $(FINAL).odb" \
 	    "tests/xcheck/run.sh --netlist $(FINAL).v" \
 	    "tests/mbist/run.sh --netlist $(FINAL).v" \
-	    "tests/chip/run.sh --db $(FINAL).odb" \
 	    "python3 flow/check_layers.py $(FINAL).def --report $(BUILD)/reports/check_layers.txt" \
 	    "tests/power/run.sh --netlist $(FINAL).v --spef $(FINAL).spef" \
 	    "tests/antenna/run.sh --gds $(FINAL)_unfilled.gds" \
@@ -285,8 +291,14 @@ signoff-chip:
 	    "$(MAKE) macro-pins" \
 	    "signoff run signoff/clary_bdm.toml --out $(SIGNOFF_OUT)/whole $(SIGNOFF_ARGS)" \
 	    "tests/fill/run.sh --db $(FINAL).odb --gds $(FINAL).gds --out $(BUILD)/fill_timing --report $(SIGNOFF_OUT)/whole/report.json" \
-	    "python3 flow/ir_map.py --scale 1.25 $(SIGNOFF_OUT)/whole/ir $(BUILD)/reports/ir_map.png" \
+	    "tests/chip/run.sh --db $(FINAL).odb --spef $(BUILD)/views/clary_bdm_slow_1p08V_125C.spef --spef $(BUILD)/fill_timing/fill_slow.spef" \
+	    "$(POWER_NOTE)" \
 	    "python3 flow/exception_table.py --report $(SIGNOFF_OUT)/whole/report.json --work $(BUILD)/exceptions --out $(BUILD)/reports/exceptions.txt")
+
+# the power note and its IR map, as the last make signoff wrote them
+power-note-commit:
+	cp $(BUILD)/reports/power.rst doc/power.rst
+	cp $(BUILD)/reports/ir_map.png doc/images/ir_map.png
 
 # the own scripts of the ECO copy write under its folder
 signoff-eco:

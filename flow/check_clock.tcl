@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final/clary_bdm.odb"}]
 set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[file rootname $database].spef"}]
+set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$reports/check_clock.txt"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_MAX_NS)] ? $::env(INSERTION_MAX_NS) : 3.5}]
 foreach file [list $database $parasitics $::env(SDC_FILE)] {
     if {![file readable $file]} {
@@ -166,7 +167,7 @@ foreach {name cells} [list "sample registers" [dict values $sample_flops] "outpu
 
 # every clk sink by name, and the boundary cell that observes in_clk, which must hang on the pad's own net ahead
 # of the root buffer and clock no flop of clk
-set sink_file $reports/check_clock_sinks.txt
+set sink_file [file rootname $report_file]_sinks.txt
 set handle [open $sink_file w]
 puts $handle [format "%-64s %8s" "clk sink" "ns"]
 foreach pin [concat $flop_pins $macro_pins [list $out_clk_pin]] value [concat $flops $macros [list $out_clk]] {
@@ -195,7 +196,7 @@ set nominal_falls [lmap pin $flop_pins {arrival $pin fall}]
 note [format "without the derate %.3f to %.3f ns, flop clocks on the fall edge up to %.3f ns" \
     {*}[lrange [summary $nominal] 0 1] [tcl::mathfunc::max {*}$nominal_falls]]
 
-set handle [open $reports/check_clock.txt w]
+set handle [open $report_file w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/chip/run.sh [--db FILE.odb] [--spef FILE] [--doc FILE] [--insertion-max NS] [--gated-min PCT] [--utilization PCT]
+# usage: tests/chip/run.sh [--db FILE.odb] [--spef FILE]... [--doc FILE] [--insertion-max NS] [--gated-min PCT] [--utilization PCT]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,13 +11,13 @@ fail() {
 }
 
 db=${BUILD:-build}/final/clary_bdm.odb
-spef=""
+spefs=()
 doc=doc/pinout.rst
 while [ $# -gt 0 ]; do
     [ $# -ge 2 ] || fail "$1 needs a value"
     case "$1" in
         --db) db=$2 ;;
-        --spef) spef=$2 ;;
+        --spef) spefs+=("$2") ;;
         --doc) doc=$2 ;;
         --insertion-max) export INSERTION_MAX_NS=$2 ;;
         --gated-min) export GATED_MIN_PCT=$2 ;;
@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
     esac
     shift 2
 done
-spef=${spef:-${db%.*}.spef}
+[ ${#spefs[@]} -gt 0 ] || spefs=("${db%.*}.spef")
 
 for tool in openroad python3; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
@@ -42,14 +42,20 @@ mkdir -p "$out/reports" || fail "cannot create $out"
 start=$(date +%s)
 
 run() {
-    local script=$1
+    local script=$1 log=${2:-$(basename "$1" .tcl)}
     BUILD=$out PLATFORM_DIR=$platform THREADS=${THREADS:-4} SDC_FILE=${SDC_FILE:-constraints/clary_bdm_func.sdc} \
-        CHECK_DB=$db CHECK_SPEF=$spef PINOUT_FILE=$out/pinout.rst \
-        openroad -no_init -exit "$script" > "$out/$(basename "$script" .tcl).log" 2>&1
+        CHECK_DB=$db CHECK_SPEF=${spef:-${spefs[0]}} PINOUT_FILE=$out/pinout.rst \
+        openroad -no_init -exit "$script" > "$out/$log.log" 2>&1
 }
 
-run flow/check_clock.tcl
-clock_status=$?
+# the insertion on each extraction given, so that the slow corner's and the fill's parasitics are both held to the limit
+clock_status=()
+for index in "${!spefs[@]}"; do
+    spef=${spefs[$index]}
+    CLOCK_REPORT=$out/reports/check_clock_$index.txt run flow/check_clock.tcl check_clock_$index
+    clock_status+=($?)
+done
+unset spef
 run flow/check_chip.tcl
 chip_status=$?
 run flow/write_pinout.tcl && python3 tests/chip/check_pinout.py "$out/pinout.rst" --doc "$doc" \
@@ -84,9 +90,12 @@ verdict() {
     fi
 }
 
-cat "$out"/reports/check_clock.txt "$out"/reports/check_chip.txt "$out"/reports/check_pinout.txt 2>/dev/null
+cat "$out"/reports/check_clock_*.txt "$out"/reports/check_chip.txt "$out"/reports/check_pinout.txt 2>/dev/null
 echo
-verdict "clock insertion" $clock_status "$out/reports/check_clock.txt" "$out/check_clock.log" insertion observer
+for index in "${!spefs[@]}"; do
+    verdict "clock insertion, $(basename "${spefs[$index]}")" "${clock_status[$index]}" "$out/reports/check_clock_$index.txt" \
+        "$out/check_clock_$index.log" insertion observer
+done
 verdict utilization $chip_status "$out/reports/check_chip.txt" "$out/check_chip.log" utilization "square core"
 verdict "clock gates" $chip_status "$out/reports/check_chip.txt" "$out/check_chip.log" "clock gates"
 log=$out/check_pinout.log
