@@ -993,7 +993,7 @@ runs east along the centre strip. The unit clock gates (u_cg_writer,
 g_lane[0].u_cg and g_lane[1].u_cg, u_cg_estimator, u_cg_packer and u_cg_mbist) sit at
 taps of the trunk near their units, all at the same trunk depth, and the
 register file gates its own flops. Each macro has its own gate in its wrapper,
-tapped so that the macro clocks lead the flops, by 0.66 ns as built. The insertion
+tapped so that the macro clocks lead the flops, by 0.68 ns on average in run signoff_05. The insertion
 delay from the CLK pad is at most 3.5 ns at the slow corner, to the west input
 registers and the east output registers alike. ``out_clk`` is taken from the
 east branch ahead of the packer's gate. At least 90% of all flops sit behind
@@ -1033,7 +1033,7 @@ Core                    about 1,565 um square at 52% utilization of the
                         routed chip
 Die                     about 2,335 um square, at most 5.5 mm2
 Clock insertion         3.5 ns from the CLK pad, slow corner
-SRAM clock lead         0.66 ns ahead of the mean flop arrival as built,
+SRAM clock lead         0.68 ns ahead of the mean flop arrival (signoff_05),
                         with positive slack at every macro pin
 Static IR drop          1.6% per rail at full-load power
 Latency                 4,298 cycles with two lanes, 2,250 with four

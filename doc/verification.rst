@@ -70,7 +70,13 @@ Bench runs
      - Every address, access rules, W1C and enable with the ``irq`` pin,
        counters and clears, the exact outcome of a clear against an increment
        and against a status set, a counter read across its increment, and a
-       write against a burst's first sample.
+       write against a burst's first sample. PILOT_SEED, PILOT_LEVEL and
+       SOFT_SCALE applied on the edge of a burst's first sample and on the edge
+       before it, CONTROL.ENABLE cleared on the edge of a 4,096th sample and
+       set on the single low edge between two bursts, each burst checked word
+       by word. Reads with ``in_clk`` stopped, two in a row, a write with
+       ``in_clk`` stopped that a read follows before the restart, and a read
+       whose ``in_clk`` restarts just after its 8th SCK edge.
    * - ``test=drops``
      - Truncated and overrun bursts, counters and interrupt, and a short burst
        swept across the end of an output pass, where the outcome must change
@@ -93,7 +99,11 @@ Bench runs
        scan flush with SCAN selected.
    * - ``test=mbist``
      - IDCODE, BYPASS and every other instruction, paused IR and DR scans, and
-       a March over all eight SRAMs started and read through the TAP.
+       a March over all eight SRAMs started and read through the TAP. A
+       hold-off without a March, after which every register and counter reads
+       as before, and four hold-offs placed around the end of an output pass,
+       in which ``out_valid`` falls on the fourth CLK edge after the selection
+       and LAST_FREQ and LAST_LEVEL change exactly when the burst is counted.
    * - ``test=outclk``
      - ``out_clk`` in step with ``in_clk`` in idle, in reset and after the last
        word, and a burst sampled on ``out_clk``.
@@ -215,66 +225,24 @@ Coverage and mutants
 --------------------
 
 ``make test`` runs coverage and mutants besides the bench. Both checks also
-count the clock gating bench below, which ``signoff/clary_bdm.toml`` names as
-an extra bench, while a release counts the main bench alone. The coverage and
-mutants run at two lanes (``signoff run signoff/clary_bdm.toml --only
-design,bench,coverage,mutants``, commit 0dc239a) gave these figures:
+count the extra benches of ``signoff/clary_bdm.toml`` (the clock gating bench
+below, the boundary-scan runs and the decode bench), while a release counts the
+main bench alone. The draw of mutants comes from each expression's text, so an
+RTL change redraws it. The sign-off of run signoff_05b (commit 1332530), with
+the release bars, which count the main bench alone, gave these figures:
 
-========================  =======================  =================  ==========
-Figure                    Both benches             Main bench alone   Bar
-========================  =======================  =================  ==========
-Lines                     99.2% (1,692 of 1,705)   99.2%              90%
-Branches                  98.7% (1,114 of 1,129)   98.7%              90%
-Mutants, all modules      28 of 30 (93.3%)         27 of 30 (90.0%)   26 of 30
-Mutants, control logic    18 of 20 (90.0%)         17 of 20 (85.0%)   14 of 20
-========================  =======================  =================  ==========
+========================  ==========================  ==========
+Figure                    Main bench                  Bar
+========================  ==========================  ==========
+Lines                     99.5% (1,750 of 1,759)      90%
+Branches                  99.0% (1,140 of 1,152)      90%
+Mutants, all modules      29 of 30 (96.7%)            26 of 30
+Mutants, control logic    19 of 20 (95.0%)            14 of 20
+========================  ==========================  ==========
 
 One mutant of the draw over all modules and two of the control draw were proved
-equivalent and replaced. Six mutants survive the main bench. None of them can
-be caught at the ports within the specified timing, and the clock gating bench
-catches the two that hold lane 1's clock running:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 52 20
-
-   * - Mutant
-     - Why no port shows it
-     - Both benches
-   * - ``bdm_spi.sv``: held write data loaded at every SCK edge
-     - The held data is read 2 to 3 CLK periods after the 24th SCK edge, and
-       the next SCK edge comes at least 40 ns later at 25 MHz.
-     - Survives
-   * - ``bdm_writer.sv``: ``buf_ready`` never reset
-     - It is a one-cycle pulse whose next value is 0 during reset, and reset
-       lasts at least 3 CLK periods with the clock running.
-     - Survives
-   * - ``bdm_packer.sv``: ``out_valid`` not cleared by the BIST hold-off
-     - ``out_valid`` falls one cycle later with a correct word. The interface
-       gives no cycle count from any port event for this cut.
-     - Survives
-   * - ``bdm_estimator.sv``: ``out_count`` never reset
-     - It is compared only in the output state, whose only entry also clears
-       it.
-     - Survives
-   * - ``bdm_clock_gate.sv``: test enable of g_lane[1].u_cg stuck at 1
-     - Lane 1's clock runs while the lane is idle. Only the power changes.
-     - Caught by the gating bench
-   * - ``bdm_lane.sv``: ``busy`` of lane 1 stuck at 1 in ``lane_busy``
-     - Lane 1's gate stays open whenever the lane is idle, with the same
-       effect.
-     - Caught by the gating bench
-
-At a release the two lane mutants count as survivors again, and the main
-bench alone still meets both bars.
-
-The boundary-scan RTL of release 1.2 changed the draw, which comes from each
-expression's text. ``make test`` on commit ab9fd6c, with every extra bench,
-caught 28 of 30 and 19 of 20, with 99.4% of lines and 99.0% of branches. The
-release run release_1_2b of the same commit, which counts the main bench
-alone, caught 27 of 30 and 17 of 20 (both bars met) and listed six survivors:
-the SPI write data, ``buf_ready`` and the packer's ``out_valid`` of the table
-above, the two lane 1 clock gate mutants, and one new one:
+equivalent and replaced. Two mutants survive the main bench, and the extra
+benches catch both:
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +251,20 @@ above, the two lane 1 clock gate mutants, and one new one:
    * - Mutant
      - Why the main bench misses it
      - Extra benches
+   * - ``bdm_clock_gate.sv``: test enable of g_lane[1].u_cg stuck at 1
+     - Lane 1's clock runs while the lane is idle. Only the power changes.
+     - Caught by the gating bench
    * - ``bdm_bscan_in.sv``: the ``in_clk`` observe cell captures the pin
        inverted
-     - No run of the main bench loads SAMPLE/PRELOAD or EXTEST: its twelve
-       runs are those of release 1.1, kept as they were, and the sign-off's
-       bench takes no thirteenth.
+     - No run of the main bench loads SAMPLE/PRELOAD or EXTEST, and the
+       sign-off's bench takes no thirteenth run.
      - Caught by ``test=bscan``
 
-The estimator's ``out_count`` reset of the table above is no longer drawn.
+The SPI's held write data, its read request after the 8th SCK edge and the
+hold-off clear of ``out_valid`` are caught at the ports through the rules for
+``in_clk`` stopped and the count of four CLK edges from BIST selection to the
+fall of ``out_valid``, which the bench checks in ``test=registers`` and
+``test=mbist``.
 
 Clock gating bench
 ~~~~~~~~~~~~~~~~~~
@@ -418,15 +392,20 @@ time, with no address decoder fault.
 
 ``tests/chip/run.sh`` (``make check-chip``) measures the finished chip for the
 targets that the sign-off command does not judge. At the slow corner with the
-extracted parasitics and the late derate, it reads the rising-edge clock
-arrival at every CLK sink from the ``in_clk`` port, the board's driver
-included, and fails above 3.5 ns. It reports the SRAM clock lead against the
+late derate, it reads the rising-edge clock arrival at every CLK sink from the
+``in_clk`` port, the board's driver included, on each extraction that it is
+given, and fails above 3.5 ns on any of them. ``make check-chip`` gives it the
+slow corner's extraction of the views, and ``make signoff`` that one and the
+fill timing check's extraction with the metal fill. A limit of 3.1 ns made it
+fail on the slow corner's extraction of the first build of signoff_05 (3.165
+ns) and pass on the nominal one (3.072 ns). It reports the SRAM clock lead against the
 flops' mean arrival and the arrival spread of the sample and output registers.
 It counts standard cells and macros against the core (52% within 2 points),
 checks that the core is square, traces every CLK flop's clock back through
 buffers to a clock gate (at least 90%), and compares doc/pinout.rst, the
 interface document and the pad placement rules with the database. The falling
-edge reaches 3.57 ns at the slow corner, and no CLK register uses it. The
+edge reaches 3.75 ns on the slow corner's extraction, and no CLK register
+uses it. The
 check failed, as it should, on database copies with the clock root changed to a
 delay cell, with six unit clock gates bypassed, with the macros removed and with
 three pads exchanged across edges, and with tightened limits.

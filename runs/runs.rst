@@ -35,6 +35,7 @@ release_1_1   f3805c3  sign-off   +0.465   0        +0.028  0         0       1,
 bscan_01      ff8a5eb  sign-off   +0.291   0        +0.013  0         \-      1,295,330        bscan_01.rst
 release_1_2   ff8a5eb  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
 release_1_2b  ab9fd6c  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
+signoff_05b   1332530  sign-off   +0.664   0        +0.033  0         0       1,293,236        signoff_05.rst
 ============  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 signoff_04 ran the sign-off in parts in the working build. release_1_0,
@@ -45,9 +46,14 @@ routing checks on that rebuild, whose DRC was not run. The chip's sign-off of
 release_1_2 failed on the rebuilt check alone, on the area entry of the
 committed Liberty views, and the ECO copy's passed. release_1_2b, of the
 commit that holds the views of that build, signed off both with SIGNOFF PASS
-and built byte-equal products (release_1_2.rst). runs/signoff.csv holds the
-figures of release 1.2, recorded again from the release_1_2b build, which
-left it unchanged. With the metal fill as grounded metal,
+and built byte-equal products (release_1_2.rst). signoff_05 is a ``make
+signoff`` with the release bars from a clean checkout of 68c0a85, the chip with
+the repaired RTL of commit 8235e04, in a copy of a build folder whose flow
+stages had been built from an empty folder, so that make rebuilt no stage. It
+failed the chip's rebuilt check on stale Liberty views and one gate-level run of
+the ECO copy. signoff_05b is the chip's whole sign-off again on the same build
+at 1332530, which adds those views, and passed (signoff_05.rst). runs/signoff.csv holds the figures of signoff_05, recorded
+from its build before the run. With the metal fill as grounded metal,
 release_1_1 has +0.153 ns of setup and +0.050 ns of hold slack
 (``tests/fill/run.sh``). The release run of release_1_1 was repeated on a
 freshly installed machine from commit 809f59d, which adds only records to

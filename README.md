@@ -10,50 +10,48 @@ IEEE 1149.1 TAP with a 43-cell boundary-scan register, scan and memory BIST,
 on one 100 MHz core clock. The chip is implemented flat as the level
 `clary_bdm`.
 
-![Routed boundary-scan chip, boundary cells highlighted, runs release_1_2 and release_1_2b (byte-equal GDS)](runs/images/release_1_2.png)
+![Routed chip of run signoff_05, boundary cells highlighted](runs/images/signoff_05.png)
 
-## Release 1.2
+## Current chip
 
-Release 1.2 is commit ab9fd6c. `make signoff SIGNOFF_ARGS=--release
-THREADS=8` ran from a clean checkout of that commit with an empty build folder
-in 144 minutes (run release_1_2b, runs/release_1_2.rst): the chip's sign-off
-ended SIGNOFF PASS with 31 checks in all four modes, the ECO copy's SIGNOFF
-PASS with 32, and every own script of both branches passed. An earlier release
-run of commit ff8a5eb (run release_1_2) failed the chip's rebuilt check alone,
-on the area entry of Liberty views committed from a rebuild that had lost its
-row fill; ab9fd6c adds the views of that run's build and records, and changes
-no source, constraint or flow file. The two runs built byte-equal databases
-up to detailed routing, and byte-equal GDS, DEF, netlists, SPEF and views.
+The chip of commit 1332530 is that of release 1.2 with three RTL repairs
+(section RTL freeze), laid out again from synthesis. Its chip-level sign-off,
+run signoff_05b (runs/signoff_05.rst), ended SIGNOFF PASS with 31 checks in
+all four modes. The flow stages
+and views had been built with `make views` from an empty build folder, and
+run signoff_05, one `make signoff SIGNOFF_ARGS=--release THREADS=8` from a
+clean checkout of commit 68c0a85 on that build, rebuilt no stage and passed
+every own script of the chip and of the ECO copy. It failed in two places: the chip's rebuilt check, because the
+committed Liberty views came from the build before the ECO stage ran again
+(commit 1332530 adds the views of the final build, and signoff_05b is the
+chip's whole sign-off on them), and one gate-level run of the metal-only ECO
+example's copy, whose scan edit left a chain inverted on this layout (fixed in
+commit 6c553b7, whose ECO copy has not had its whole sign-off). The design is
+therefore not signed off as the requirements define it: no single
+`make signoff` has passed every level and script. It is not a release.
 
-Release 1.2 adds to release 1.1:
+The chip differs from release 1.2 in these points:
 
-- An IEEE 1149.1 boundary-scan register of 43 cells between the pads and the
-  core (23 observe-only input cells, 20 output cells with a multiplexer at the
-  pad), SAMPLE/PRELOAD 0b0100, CLAMP 0b0101 and EXTEST 0b0110, BYPASS for
-  every other code including 0b0000, and IDCODE 0x2B0D1001. One table,
-  `rtl/boundary_cells.csv`, generates the cells' RTL and the BSDL description
-  `views/clary_bdm.bsdl` (`flow/boundary.py`). HIGHZ is not offered, since
-  every output pad is two-state.
-- A fourth timing mode `extest` with its own SDC, case analysis on the
-  multiplexer select in func, shift and bist behind a testbench assertion,
-  and the captures from the clocked pads timed against their clock edges.
-- The bench runs `bscan`, `sample_burst` and `bscan_modes` and a white-box
-  decode bench; `make check-boundary` reads the BSDL with a BSDL parser and
-  traces the chain in the synthesized and final netlists; the tester files
-  gain a boundary-scan program (doc/test.rst).
-- `make tester`, `make sdf-sim`, the BSDL check and the boundary-scan runs on
-  the final netlist are steps of `make signoff`.
-- Hold is repaired on the fill-free fast extraction, as the sign-off times
-  it, and setup on the slow extraction with the fill.
-
-Run bscan_01 (runs/bscan_01.rst) compares the chip with release 1.1 and gives
-the six faults that the first whole sign-off of the new chip found, with their
-fixes.
+- The writer acts on CONTROL, PILOT_SEED, PILOT_LEVEL and SOFT_SCALE as they
+  were before the edge that took the sample, an SPI read sends no request
+  while the last one is unanswered, and the BIST hold-off keeps LAST_FREQ and
+  LAST_LEVEL. The bench checks each at two and four lanes
+  (doc/verification.rst, section Bench runs).
+- The ECO stage puts an antenna diode on the pilot gates of both lanes on a
+  seed bit that they share, which the kit's deck read strictly found at a
+  cumulative ratio of 200.28 against 200 in the first build
+  (`flow/antenna_pins.txt`).
+- `make signoff` holds the clock insertion to 3.5 ns on the slow corner's
+  extraction and on the extraction with the metal fill, and writes the power
+  note with its IR map at full load (`flow/power_note.py`).
+- The interface and the specification give the cycle counts of the status,
+  interrupt, hold-off and BIST events at the pins, the rules for `in_clk`
+  stopped, and the pull-in range apart from the ambiguity limit.
 
 The customer receives the views under views/ (abstract LEF, Liberty for the
 slow, typical and fast corners, SDC for each of the four modes and the BSDL
 description, each compared with a fresh build by the sign-off's rebuilt
-check), and the build products whose checksums runs/release_1_2.rst lists:
+check), and the build products whose checksums runs/signoff_05.rst lists:
 the GDS with seal ring and fill, the timing and physical netlists and the SPEF
 of each corner. The integration notes (doc/integration.rst), the pinout
 (doc/pinout.rst), the pad timing (doc/port_timing.rst), the test program
@@ -62,41 +60,56 @@ of each corner. The integration notes (doc/integration.rst), the pinout
 
 ## Targets and results
 
-Every figure is from the release run release_1_2b (commit ab9fd6c), unless
-the row names another run. The fill timing is the project's check with the
-fill as grounded metal, an upper bound on its load.
+Every figure is from the build of runs signoff_05 and signoff_05b (commits
+68c0a85 and 1332530), unless the row names another run. The fill timing is the
+project's check with the fill as grounded metal, an upper bound on its load.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, release_1_2b |
-| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, release_1_2b |
-| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, release_1_2b |
-| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 43,460 counted by the size check | release_1_2b |
-| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.291 ns, sign-off; +0.027 ns with fill | release_1_2b |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.013 ns, sign-off (repair target 0.050 ns); +0.012 ns with fill | release_1_2b |
-| Slew, capacitance and fanout | kit limits | met; clock slew 140.8 ps at typical, limit 150 ps | release_1_2b |
-| Clock insertion from the CLK pad | at most 3.5 ns | 3.06 ns (slow corner, extracted) | `tests/chip`, release_1_2b |
-| TCK tree | as built | 1.79 to 2.96 ns at the slow corner, 125 registers | `make boundary-paths`, bscan_01 |
-| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,022 of 3,046), spares apart | `tests/chip`, release_1_2b |
-| Core | square, 52% utilization | 1,572.96 um by 1,572.48 um, 52.4% routed | `tests/chip`, release_1_2b |
-| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | release_1_2b |
-| Power, sign-off workload | measured | 51.49 mW in all | release_1_2b |
-| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.2% and 30.3% of 24.28 mW, no SRAM enabled while idle | `tests/power`, release_1_2b |
-| Static IR drop | at most 1.6% per rail at full load | 0.238% (sign-off), 0.297% on the worse rail | release_1_2b |
-| Antennas | kit rules | met, also by the deck read strictly | release_1_2b |
-| DRC, LVS | clean | clean (DRC with seal ring and fill) | release_1_2b |
-| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.7%; 90% and 85% | release_1_2b |
-| Committed views equal a fresh build | rebuilt check | passed: Liberty, LEF, four SDC and BSDL views equal the fresh build | release_1_2b |
-| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF PASS, setup +0.291 ns, hold +0.013 ns, fill timing +0.027 and +0.012 ns | release_1_2b |
+| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, signoff_05 |
+| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, signoff_05 |
+| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, signoff_05 |
+| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 42,561 counted by the size check | signoff_05 |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.664 ns, sign-off; +0.367 ns with fill | signoff_05 |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.033 ns, sign-off (repair target 0.050 ns); +0.054 ns with fill | signoff_05 |
+| Slew, capacitance and fanout | kit limits | met, no pin over its limit in any mode and corner | signoff_05 |
+| Clock insertion from the CLK pad | at most 3.5 ns at the slow corner | 3.169 ns on the slow corner's extraction, 3.310 ns on the extraction with the fill | `tests/chip`, signoff_05 |
+| TCK tree | as built | 1.70 to 2.85 ns at the slow corner, 125 registers | `make boundary-paths`, signoff_05 |
+| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,059 of 3,083), spares apart | `tests/chip`, signoff_05 |
+| Core | square, 52% utilization | 1,571.52 um by 1,572.48 um, 52.3% routed | `tests/chip`, signoff_05 |
+| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | signoff_05 |
+| Power, sign-off workload | measured | 51.78 mW in all | signoff_05 |
+| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.3% and 30.3% of 24.57 mW, no SRAM enabled while idle | `tests/power`, signoff_05 |
+| Static IR drop | at most 2% per rail at 1.25 times full load, so 1.6% at full load | 0.285% at full load on the worse rail (VDD), 0.249% at the sign-off workload's power, 0.357% at 1.25 times full load (doc/power.rst) | signoff_05 |
+| Antennas | kit rules | met, also by the deck read strictly | signoff_05 |
+| DRC, LVS | clean | clean (DRC with seal ring and fill, the kit's extra rules left out at over 10,000 cells) | signoff_05 |
+| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.0%; 97% (29 of 30) and 95% (19 of 20) | signoff_05 |
+| Committed views equal a fresh build | rebuilt check | passed in signoff_05b: Liberty, LEF, four SDC and BSDL views equal the build; failed in signoff_05 on the Liberty views committed before the ECO stage ran again | signoff_05 |
+| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF FAIL in signoff_05 on one gate-level run (`test=modes`, a scan chain inverted by the example's edit), 31 other checks passed; the corrected edit's copy passes the scan trace and all 24 gate-level runs, its whole sign-off not run | signoff_05 |
 
-The worst paths of release_1_2b, from `flow/worst_paths.py` on the sign-off's
+The worst paths of signoff_05, from `flow/worst_paths.py` on the sign-off's
 reports (places of the start and end cells in um on the 2,335 um die):
 
 | Mode | Check | Slack | Start | End | Where, and what limits it |
 |---|---|---|---|---|---|
-| func, bist, extest | setup, slow | +0.291 ns | `u_core.g_lane[0].u_lane.read_buffer_reg` (859, 1580) | `u_core.g_lane[0].u_lane.product_qs[16]_reg` (1006, 1497) | inside lane 0: the buffer select through the read-data multiplexer into the derotator's multiplier, with the capture clock 0.4 ns ahead of the launch clock |
-| shift | setup, slow | +0.981 ns | `spi_mosi` | `u_boundary.u_spi_mosi.serial_out_reg` (600, 1939) | the pad into its boundary cell against SCK |
-| every mode | hold, fast | +0.013 ns | `u_core.u_writer.mem_wr_addr[5]_reg` (556, 1591) | `u_core.u_writer.level_store[3]_reg` (557, 1648) | a scan hop (Q to SCD) inside the writer |
+| func, bist, extest | setup, slow | +0.664 ns | `u_core.u_estimator.mul_rotate_reg` (1229, 1130) | `u_core.u_estimator.product1[24]_reg` (1489, 1225) | inside the estimator: the rotation select into its multiplier, across 260 um of the core's east half |
+| shift | setup, slow | +0.808 ns | `spi_mosi` | `u_boundary.u_spi_mosi.serial_out_reg` (599, 1939) | the pad into its boundary cell against SCK |
+| every mode | hold, fast | +0.033 ns | `u_core.u_writer.mem_wr_bank[1]_reg` (572, 1557) | `u_core.u_sram_0_0.read_pending_reg` (589, 1557) | a scan hop from the writer into the wrapper of SRAM 0_0, 17 um away |
+
+## Release 1.2
+
+Release 1.2 was commit ab9fd6c (run release_1_2b, runs/release_1_2.rst), the
+first chip with boundary scan. Its release run, `make signoff
+SIGNOFF_ARGS=--release THREADS=8` from a clean checkout with an empty build
+folder, ended SIGNOFF PASS for the chip (31 checks in all four modes) and for
+the ECO copy (32), with setup +0.291 ns and hold +0.013 ns (+0.027 and +0.012
+ns with the fill), 43,460 cells, 51.49 mW and a 2,335 um die of 5.45 mm2. It
+added to release 1.1 an IEEE 1149.1 boundary-scan register of 43 cells with
+SAMPLE/PRELOAD, CLAMP and EXTEST and its BSDL description generated from
+`rtl/boundary_cells.csv`, the timing mode `extest`, the boundary-scan bench
+runs and tester program, and the tester files and SDF simulations as steps of
+`make signoff`. Run bscan_01 (runs/bscan_01.rst) gives the six faults that the
+first whole sign-off of that chip found, with their fixes.
 
 ## Release 1.1
 
@@ -128,52 +141,55 @@ test-lanes4` runs every bench run at four lanes, with bounds of 4,608 and
 
 ## RTL freeze
 
-Apart from the boundary-scan revision, the two-lane RTL is frozen at commit
-ffdaa71, the RTL of release 1.1. Release 1.2 changed the TAP
+Apart from the boundary-scan revision and one repair, the two-lane RTL is
+frozen at commit ffdaa71, the RTL of release 1.1. Release 1.2 changed the TAP
 (`rtl/bdm_tap.sv`), the chip top and the core's pass-through ports, and added
 the boundary cells (`rtl/bdm_boundary.sv`, `rtl/bdm_bscan_in.sv`,
-`rtl/bdm_bscan_out.sv`, `rtl/bdm_pad_mux.sv`). The floorplan stage sizes the
-core from the synthesized netlist, which gives a core of 1,572.96 um by
-1,572.48 um and a die of 2,335 um square. A later RTL change needs a reason
-from a report, a review or a failing test.
+`rtl/bdm_bscan_out.sv`, `rtl/bdm_pad_mux.sv`). Commit 8235e04 repaired three
+faults that bench runs at the ports found: the writer (`rtl/bdm_writer.sv`)
+acts on CONTROL, PILOT_SEED, PILOT_LEVEL and SOFT_SCALE as they were before
+the edge that took the sample, an SPI read (`rtl/bdm_spi.sv`) sends no request
+while the last is unanswered, and the BIST hold-off keeps LAST_FREQ and
+LAST_LEVEL (`rtl/bdm_estimator.sv`). The floorplan stage sizes the core from
+the synthesized netlist, which gives a core of 1,571.52 um by 1,572.48 um and a
+die of 2,335 um square. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Closed and open
 
-Done for release 1.2: the boundary-scan register and its BSDL, mode `extest`
-in both sign-off configurations and among the hand-off SDC views, the
-boundary-scan bench runs and the decode bench, the BSDL check and its chain
-trace, the boundary-scan tester program, the tester files and the SDF
-simulations as steps of `make signoff`, hold repair on the fill-free
-extraction, design review findings 17 to 23 (doc/design_review.rst), the
-ECO copy rebuilt on the new chip with its whole sign-off, signoff/pending,
-which is empty, and the release run release_1_2b with SIGNOFF PASS for the
-chip and for the ECO copy.
+Done for the current chip: the three RTL repairs with a bench check for each
+at two and four lanes, bench checks that catch the mutants which the repaired
+RTL's draw left alive, a new layout with its views, the antenna diodes of the
+pilot gates, the insertion check on the slow corner's and the fill's
+extractions, the power note and map at full load from the chip's own reports,
+the interface and specification counts, and the chip's whole sign-off with
+SIGNOFF PASS in run signoff_05b.
 
 Open, and listed in the records:
 
 - The sign-off does not see the metal fill, and the fill timing check grounds
   it, which bounds its load but leaves out the coupling between signal nets
   through floating fill.
-- No step of the flow guards against a net near the kit's cumulative antenna
-  limit, which OpenROAD's checker reads without the Metal1 share; only the
-  strict deck of `tests/antenna/run.sh` in `make signoff` finds one
-  (runs/bscan_01.rst, section First build and fixes).
-- The sign-off's hold slack (+0.013 ns) lies below the ECO repair's target of
-  0.050 ns, and GatPoly has 0.23 points of density margin.
+- No step of the flow finds a net near the kit's cumulative antenna limit,
+  which OpenROAD's checker reads without the Metal1 share. The strict deck of
+  `tests/antenna/run.sh` in `make signoff` finds one, and its gates are then
+  listed in `flow/antenna_pins.txt` by hand. The first build of signoff_05
+  needed two more.
+- The sign-off's hold slack (+0.033 ns) lies below the ECO repair's target of
+  0.050 ns.
 - The boundary-scan runs are an extra bench, since the sign-off's bench takes
   twelve runs at most, so the sign-off runs them in its coverage and mutants
   checks and `make signoff` on the final netlist, not in its own bench and
   gate-level checks. Their known gaps are in doc/verification.rst.
-- Six mutants survive the main testbench at a release, which counts it
-  alone (27 of 30 and 17 of 20 caught, above both bars). The extra benches
-  catch three: the clock gating bench the two that hold lane 1's clock gate
-  open, and `test=bscan` the `in_clk` observe cell capturing inverted. The
-  other three cannot be seen at the ports within the specified timing
-  (doc/verification.rst, section Coverage and mutants). The rtl check
-  rests the lane multipliers' products on random cycles; the testbenches
-  repeat the chip's pin list.
+- Two mutants survive the main testbench (29 of 30 and 19 of 20 caught, above both bars): the clock gating bench catches the one that holds lane 1's clock gate open, and `test=bscan` the `in_clk` observe cell capturing inverted (doc/verification.rst, section Coverage and mutants). The rtl check rests the lane multipliers' products on random cycles; the testbenches repeat the chip's pin list.
 - The timing and physical netlists are build products with checksums in
-  runs/release_1_2.rst, not committed views.
+  runs/signoff_05.rst, not committed views.
+- The ECO copy failed one gate-level run in signoff_05 (signoff/pending). The
+  corrected edit of commit 6c553b7 passes the scan trace and every gate-level
+  run, but its whole sign-off and own scripts have not run again, and no single
+  `make signoff` has yet passed both branches on the current chip.
+- signoff_05 reused the flow stages of a build from an empty folder instead of
+  rebuilding them, so the current chip has had no release run.
 
 ## Tools
 
@@ -209,7 +225,8 @@ SDF simulations, the BSDL check and the boundary-scan runs on the final
 netlist. It fails if any step fails. In release_1_2b it took 144 minutes on
 eight threads from an empty build folder: 61 minutes for the flow and the
 views, 16 for the ECO copy and 67 for the two branches of own scripts and
-sign-off.
+sign-off. On the machine of signoff_05 the flow and the views took about 140
+minutes, the ECO copy 26 and the two branches 102.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 
 | Target | Result |
@@ -222,7 +239,7 @@ sign-off.
 | `make check-model` | times the Liberty views in a wrapper against flat timing and holds them to the margins of the integration notes |
 | `make test`, `make test-lanes4` | the function checks of the sign-off command alone, and every bench run at four lanes |
 | `make xcheck`, `make mbist`, `make scan`, `make check-floorplan` | the four-state simulation, the MBIST bench, the scan shift simulation and the floorplan check |
-| `make check-chip` | clock insertion, routed utilization, clock-gate share, the pinout table and the signal layers of the finished chip |
+| `make check-chip` | clock insertion on the slow corner's extraction, routed utilization, clock-gate share, the pinout table and the signal layers of the finished chip (`make signoff` also holds the insertion on the extraction with the metal fill to the limit) |
 | `make power` | the three power runs on the routed netlist and the idle SRAM enables |
 | `make antenna` | the kit's antenna deck, counting a diode only where it joins the gate below the checked metal |
 | `make macro-pins`, `make port-timing` | the SRAM pin slacks at every corner, and the pad timing of doc/port_timing.rst |
@@ -230,6 +247,7 @@ sign-off.
 | `make eco-example`, `eco-example-bench`, `eco-example-signoff` | the metal-only ECO example of doc/eco.rst on a copy of the finished chip, its register runs with the kit's Verilog models and with Liberty models, and its whole sign-off |
 | `tests/fill/run.sh` | the fill timing check: every endpoint of every mode with the metal fill of the GDS as grounded metal, setup at the slow corner and hold at the fast corner (in `make signoff` for the chip and the ECO copy) |
 | `make pinout` | writes doc/pinout.rst from the finished chip |
+| `make power-note-commit` | copies the power note and its IR map at full load, which `make signoff` writes with `flow/power_note.py`, to doc/power.rst and doc/images/ir_map.png |
 
 `python3 model/gen_cases.py` writes the test vectors and `--check` compares
 them with the model.
