@@ -17,18 +17,19 @@ on one 100 MHz core clock. The chip is implemented flat as the level
 The chip of commit 1332530 is that of release 1.2 with three RTL repairs
 (section RTL freeze), laid out again from synthesis. Its chip-level sign-off,
 run signoff_05b (runs/signoff_05.rst), ended SIGNOFF PASS with 31 checks in
-all four modes. The flow stages
-and views had been built with `make views` from an empty build folder, and
-run signoff_05, one `make signoff SIGNOFF_ARGS=--release THREADS=8` from a
-clean checkout of commit 68c0a85 on that build, rebuilt no stage and passed
-every own script of the chip and of the ECO copy. It failed in two places: the chip's rebuilt check, because the
-committed Liberty views came from the build before the ECO stage ran again
-(commit 1332530 adds the views of the final build, and signoff_05b is the
-chip's whole sign-off on them), and one gate-level run of the metal-only ECO
-example's copy, whose scan edit left a chain inverted on this layout (fixed in
-commit 6c553b7, whose ECO copy has not had its whole sign-off). The design is
-therefore not signed off as the requirements define it: no single
-`make signoff` has passed every level and script. It is not a release.
+all four modes. The flow stages and views had been built with `make views`
+from an empty build folder. Run signoff_05, one `make signoff
+SIGNOFF_ARGS=--release THREADS=8` from a clean checkout of commit 68c0a85 on
+that build, rebuilt no stage and passed every own script of the chip and of
+the ECO copy, but failed in two places. The chip's rebuilt check failed
+because the committed Liberty views came from the build before the ECO stage
+ran again. Commit 1332530 adds the views of the final build, and signoff_05b
+is the chip's whole sign-off on them. One gate-level run of the metal-only ECO
+example's copy failed, because the example's scan edit left a chain inverted
+on this layout. Commit 6c553b7 corrects the edit, and its ECO copy has not had
+its whole sign-off. The design is therefore not signed off as the requirements
+define it, since no single `make signoff` has passed every level and script.
+It is not a release.
 
 The chip differs from release 1.2 in these points:
 
