@@ -215,7 +215,7 @@ This runs `signoff run signoff/clary_bdm.toml --only
 lock,design,bench,coverage,mutants`, every bench run at four lanes, the
 four-state simulation, the MBIST bench, the flow through placement, the
 floorplan check, the scan shift simulation and `signoff run --early` on the
-placed database. It takes about ten minutes on eight threads. `.ci/run` calls
+placed database. It takes about 25 minutes on eight threads. `.ci/run` calls
 it.
 
 `make signoff` rebuilds the chip to GDS, ECO stage included, writes the
