@@ -21,11 +21,11 @@ clary_bdm_eco,core_area_um2,2.47118e+06
 clary_bdm_eco,die_area_um2,5.45222e+06
 clary_bdm_eco,excepted_endpoints,9358
 clary_bdm_eco,exceptions,31
-clary_bdm_eco,hold_slack_ns,0.033376
+clary_bdm_eco,hold_slack_ns,0.0333
 clary_bdm_eco,max_delays_ns,10
 clary_bdm_eco,period_ns,10
 clary_bdm_eco,power_mw,51.7802
 clary_bdm_eco,setup_slack_ns,0.663569
 clary_bdm_eco,synth_cells,42546
 clary_bdm_eco,timed_endpoints,43889
-clary_bdm_eco,wire_length_um,2.4095e+06
+clary_bdm_eco,wire_length_um,2.40949e+06
