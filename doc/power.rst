@@ -1,5 +1,5 @@
 ..
-   Written by flow/power_note.py from the reports of run signoff_05; make signoff writes it again under build/.
+   Written by flow/power_note.py from the reports of run release_1_3; make signoff writes it again under build/.
 
 Clary-BDM power
 ===============
@@ -12,7 +12,7 @@ full-load and one-in-four windows each cover four slots of 6,656 cycles in
 steady state, and the idle window covers three slots after reset and the
 opening register reads. Standard-cell power leaves out the pads and the SRAM
 macros, which are listed on their own. The figures are from
-``tests/power/run.sh`` in ``make signoff`` on the chip of run signoff_05.
+``tests/power/run.sh`` in ``make signoff`` on the chip of run release_1_3.
 
 =====================  =========  ===========  ======  =====
 mW                     Full load  One in four  Idle    Limit

@@ -228,8 +228,9 @@ Coverage and mutants
 count the extra benches of ``signoff/clary_bdm.toml`` (the clock gating bench
 below, the boundary-scan runs and the decode bench), while a release counts the
 main bench alone. The draw of mutants comes from each expression's text, so an
-RTL change redraws it. The sign-off of run signoff_05b (commit 1332530), with
-the release bars, which count the main bench alone, gave these figures:
+RTL change redraws it. The sign-offs of runs signoff_05b (commit 1332530) and
+release_1_3 (commit 0008932), with the release bars, which count the main bench
+alone, gave these figures:
 
 ========================  ==========================  ==========
 Figure                    Main bench                  Bar

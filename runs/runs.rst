@@ -36,6 +36,7 @@ bscan_01      ff8a5eb  sign-off   +0.291   0        +0.013  0         \-      1,
 release_1_2   ff8a5eb  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
 release_1_2b  ab9fd6c  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
 signoff_05b   1332530  sign-off   +0.664   0        +0.033  0         0       1,293,236        signoff_05.rst
+release_1_3   0008932  sign-off   +0.664   0        +0.033  0         0       1,293,236        release_1_3.rst
 ============  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 signoff_04 ran the sign-off in parts in the working build. release_1_0,
@@ -52,8 +53,14 @@ the repaired RTL of commit 8235e04, in a copy of a build folder whose flow
 stages had been built from an empty folder, so that make rebuilt no stage. It
 failed the chip's rebuilt check on stale Liberty views and one gate-level run of
 the ECO copy. signoff_05b is the chip's whole sign-off again on the same build
-at 1332530, which adds those views, and passed (signoff_05.rst). runs/signoff.csv holds the figures of signoff_05, recorded
-from its build before the run. With the metal fill as grounded metal,
+at 1332530, which adds those views, and passed (signoff_05.rst).
+release_1_3 is the release run of that chip with the corrected ECO example: the
+flow from an empty build folder in a fresh clone at 4eb9236, then ``make
+signoff`` with the release bars at 0008932, which adds only records, in the
+same clone; both sign-offs passed, and the build was byte-equal to that of
+signoff_05 (release_1_3.rst). runs/signoff.csv holds the chip's figures of
+signoff_05, recorded from its build before the run, and the ECO copy's
+recorded from the copy with the corrected edit before release_1_3. With the metal fill as grounded metal,
 release_1_1 has +0.153 ns of setup and +0.050 ns of hold slack
 (``tests/fill/run.sh``). The release run of release_1_1 was repeated on a
 freshly installed machine from commit 809f59d, which adds only records to

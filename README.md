@@ -10,26 +10,22 @@ IEEE 1149.1 TAP with a 43-cell boundary-scan register, scan and memory BIST,
 on one 100 MHz core clock. The chip is implemented flat as the level
 `clary_bdm`.
 
-![Routed chip of run signoff_05, boundary cells highlighted](runs/images/signoff_05.png)
+![Routed chip of runs signoff_05 and release_1_3, boundary cells highlighted](runs/images/signoff_05.png)
 
-## Current chip
+## Current chip: release 1.3
 
-The chip of commit 1332530 is that of release 1.2 with three RTL repairs
-(section RTL freeze), laid out again from synthesis. Its chip-level sign-off,
-run signoff_05b (runs/signoff_05.rst), ended SIGNOFF PASS with 31 checks in
-all four modes. The flow stages and views had been built with `make views`
-from an empty build folder. Run signoff_05, one `make signoff
-SIGNOFF_ARGS=--release THREADS=8` from a clean checkout of commit 68c0a85 on
-that build, rebuilt no stage and passed every own script of the chip and of
-the ECO copy, but failed in two places. The chip's rebuilt check failed
-because the committed Liberty views came from the build before the ECO stage
-ran again. Commit 1332530 adds the views of the final build, and signoff_05b
-is the chip's whole sign-off on them. One gate-level run of the metal-only ECO
-example's copy failed, because the example's scan edit left a chain inverted
-on this layout. Commit 6c553b7 corrects the edit, and its ECO copy has not had
-its whole sign-off. The design is therefore not signed off as the requirements
-define it, since no single `make signoff` has passed every level and script.
-It is not a release.
+Release 1.3 is commit 0008932 (run release_1_3, runs/release_1_3.rst): the
+chip of release 1.2 with three RTL repairs (section RTL freeze), laid out
+again from synthesis. Its release run built the chip, the views and the
+metal-only ECO example from an empty build folder in a fresh clone (`make
+views eco-example THREADS=8`, started at commit 4eb9236), then ran `make
+signoff SIGNOFF_ARGS=--release THREADS=8` there at commit 0008932, which adds
+only records, so that make rebuilt no stage. Both sign-offs ended SIGNOFF PASS,
+the chip's with 31 checks in all four modes and the ECO copy's with 32, and
+every own script passed. The design is signed off. The build was byte-equal
+to that of runs signoff_05 and signoff_05b (runs/signoff_05.rst), which had
+signed off the chip alone and failed one gate-level run of the ECO copy, on a
+scan edit that commit 6c553b7 corrects.
 
 The chip differs from release 1.2 in these points:
 
@@ -52,7 +48,7 @@ The chip differs from release 1.2 in these points:
 The customer receives the views under views/ (abstract LEF, Liberty for the
 slow, typical and fast corners, SDC for each of the four modes and the BSDL
 description, each compared with a fresh build by the sign-off's rebuilt
-check), and the build products whose checksums runs/signoff_05.rst lists:
+check), and the build products whose checksums runs/release_1_3.rst lists:
 the GDS with seal ring and fill, the timing and physical netlists and the SPEF
 of each corner. The integration notes (doc/integration.rst), the pinout
 (doc/pinout.rst), the pad timing (doc/port_timing.rst), the test program
@@ -61,34 +57,35 @@ of each corner. The integration notes (doc/integration.rst), the pinout
 
 ## Targets and results
 
-Every figure is from the build of runs signoff_05 and signoff_05b (commits
-68c0a85 and 1332530), unless the row names another run. The fill timing is the
+Every figure is from run release_1_3 (commit 0008932), unless the row names
+another run; its build is byte-equal to that of runs signoff_05 and
+signoff_05b, which gave the same figures. The fill timing is the
 project's check with the fill as grounded metal, an upper bound on its load.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, signoff_05 |
-| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, signoff_05 |
-| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, signoff_05 |
-| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 42,561 counted by the size check | signoff_05 |
-| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.664 ns, sign-off; +0.367 ns with fill | signoff_05 |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.033 ns, sign-off (repair target 0.050 ns); +0.054 ns with fill | signoff_05 |
-| Slew, capacitance and fanout | kit limits | met, no pin over its limit in any mode and corner | signoff_05 |
-| Clock insertion from the CLK pad | at most 3.5 ns at the slow corner | 3.169 ns on the slow corner's extraction, 3.310 ns on the extraction with the fill | `tests/chip`, signoff_05 |
+| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, release_1_3 |
+| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, release_1_3 |
+| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, release_1_3 |
+| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 42,561 counted by the size check | release_1_3 |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.664 ns, sign-off; +0.367 ns with fill | release_1_3 |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.033 ns, sign-off (repair target 0.050 ns); +0.054 ns with fill | release_1_3 |
+| Slew, capacitance and fanout | kit limits | met, no pin over its limit in any mode and corner | release_1_3 |
+| Clock insertion from the CLK pad | at most 3.5 ns at the slow corner | 3.169 ns on the slow corner's extraction, 3.310 ns on the extraction with the fill | `tests/chip`, release_1_3 |
 | TCK tree | as built | 1.70 to 2.85 ns at the slow corner, 125 registers | `make boundary-paths`, signoff_05 |
-| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,059 of 3,083), spares apart | `tests/chip`, signoff_05 |
-| Core | square, 52% utilization | 1,571.52 um by 1,572.48 um, 52.3% routed | `tests/chip`, signoff_05 |
-| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | signoff_05 |
-| Power, sign-off workload | measured | 51.78 mW in all | signoff_05 |
-| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.3% and 30.3% of 24.57 mW, no SRAM enabled while idle | `tests/power`, signoff_05 |
-| Static IR drop | at most 2% per rail at 1.25 times full load, so 1.6% at full load | 0.285% at full load on the worse rail (VDD), 0.249% at the sign-off workload's power, 0.357% at 1.25 times full load (doc/power.rst) | signoff_05 |
-| Antennas | kit rules | met, also by the deck read strictly | signoff_05 |
-| DRC, LVS | clean | clean (DRC with seal ring and fill, the kit's extra rules left out at over 10,000 cells) | signoff_05 |
-| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.0%; 97% (29 of 30) and 95% (19 of 20) | signoff_05 |
-| Committed views equal a fresh build | rebuilt check | passed in signoff_05b: Liberty, LEF, four SDC and BSDL views equal the build; failed in signoff_05 on the Liberty views committed before the ECO stage ran again | signoff_05 |
-| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF FAIL in signoff_05 on one gate-level run (`test=modes`, a scan chain inverted by the example's edit), 31 other checks passed; the corrected edit's copy passes the scan trace and all 24 gate-level runs, its whole sign-off not run | signoff_05 |
+| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,059 of 3,083), spares apart | `tests/chip`, release_1_3 |
+| Core | square, 52% utilization | 1,571.52 um by 1,572.48 um, 52.3% routed | `tests/chip`, release_1_3 |
+| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | release_1_3 |
+| Power, sign-off workload | measured | 51.78 mW in all | release_1_3 |
+| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.3% and 30.3% of 24.57 mW, no SRAM enabled while idle | `tests/power`, release_1_3 |
+| Static IR drop | at most 2% per rail at 1.25 times full load, so 1.6% at full load | 0.285% at full load on the worse rail (VDD), 0.249% at the sign-off workload's power, 0.357% at 1.25 times full load (doc/power.rst) | release_1_3 |
+| Antennas | kit rules | met, also by the deck read strictly | release_1_3 |
+| DRC, LVS | clean | clean (DRC with seal ring and fill, the kit's extra rules left out at over 10,000 cells) | release_1_3 |
+| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.0%; 97% (29 of 30) and 95% (19 of 20) | release_1_3 |
+| Committed views equal a fresh build | rebuilt check | passed: Liberty, LEF, four SDC and BSDL views equal those built from an empty build folder | release_1_3 |
+| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF PASS, 32 checks, every own script of the copy passed (fill timing +0.367 ns setup, +0.054 ns hold) | release_1_3 |
 
-The worst paths of signoff_05, from `flow/worst_paths.py` on the sign-off's
+The worst paths of release_1_3 and signoff_05, from `flow/worst_paths.py` on the sign-off's
 reports (places of the start and end cells in um on the 2,335 um die):
 
 | Mode | Check | Slack | Start | End | Where, and what limits it |
@@ -163,8 +160,9 @@ at two and four lanes, bench checks that catch the mutants which the repaired
 RTL's draw left alive, a new layout with its views, the antenna diodes of the
 pilot gates, the insertion check on the slow corner's and the fill's
 extractions, the power note and map at full load from the chip's own reports,
-the interface and specification counts, and the chip's whole sign-off with
-SIGNOFF PASS in run signoff_05b.
+the interface and specification counts, the corrected scan edit of the ECO
+example, and the release run release_1_3 with SIGNOFF PASS for the chip and
+the ECO copy and every own script passed.
 
 Open, and listed in the records:
 
@@ -184,13 +182,10 @@ Open, and listed in the records:
   gate-level checks. Their known gaps are in doc/verification.rst.
 - Two mutants survive the main testbench (29 of 30 and 19 of 20 caught, above both bars): the clock gating bench catches the one that holds lane 1's clock gate open, and `test=bscan` the `in_clk` observe cell capturing inverted (doc/verification.rst, section Coverage and mutants). The rtl check rests the lane multipliers' products on random cycles; the testbenches repeat the chip's pin list.
 - The timing and physical netlists are build products with checksums in
-  runs/signoff_05.rst, not committed views.
-- The ECO copy failed one gate-level run in signoff_05 (signoff/pending). The
-  corrected edit of commit 6c553b7 passes the scan trace and every gate-level
-  run, but its whole sign-off and own scripts have not run again, and no single
-  `make signoff` has yet passed both branches on the current chip.
-- signoff_05 reused the flow stages of a build from an empty folder instead of
-  rebuilding them, so the current chip has had no release run.
+  runs/release_1_3.rst, not committed views.
+- The release run was two make commands in one fresh clone, the flow and then
+  the sign-off, at two commits that differ in records alone
+  (runs/release_1_3.rst).
 
 ## Tools
 
@@ -226,8 +221,8 @@ SDF simulations, the BSDL check and the boundary-scan runs on the final
 netlist. It fails if any step fails. In release_1_2b it took 144 minutes on
 eight threads from an empty build folder: 61 minutes for the flow and the
 views, 16 for the ECO copy and 67 for the two branches of own scripts and
-sign-off. On the machine of signoff_05 the flow and the views took about 140
-minutes, the ECO copy 26 and the two branches 102.
+sign-off. In release_1_3, on eight threads, the flow and the views took about 100
+minutes from an empty build folder, the ECO copy 29 and the two branches 93.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 
 | Target | Result |
