@@ -420,12 +420,14 @@ also during every write frame and while ``spi_cs_n`` is high. It is always
 driven, so a bus with more than one slave needs an external buffer.
 
 At the 8th rising edge the frame sends a request with the address to the CLK
-domain, which takes a snapshot and returns an acknowledge through two SCK
-flops. At the 16th edge the MISO shift register loads the snapshot if the
-acknowledge has arrived, and 0x0000 otherwise. The acknowledge needs about
-5 CLK cycles within the 7 SCK periods between the 8th and 15th rising edges,
-which holds with ``in_clk`` running at 100 MHz and SCK at up to 25 MHz. A read
-with ``in_clk`` stopped returns 0x0000.
+domain, unless an earlier read's request is still unanswered. The CLK domain
+takes a snapshot and returns an acknowledge through two SCK flops. At the 16th
+edge the MISO shift register loads the snapshot if the frame's own request has
+been answered, and 0x0000 otherwise. The acknowledge needs about 5 CLK cycles
+within the 7 SCK periods between the 8th and 15th rising edges, which holds
+with ``in_clk`` running at 100 MHz and SCK at up to 25 MHz. A read with
+``in_clk`` stopped returns 0x0000, and so may a read frame that begins while
+``in_clk`` is stopped.
 
 These frame rules apply:
 

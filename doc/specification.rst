@@ -593,9 +593,9 @@ SCK and TCK are asynchronous to CLK. The crossings are these:
 
 * A register write crosses from SCK to CLK as held address and data, qualified
   by a toggle that two CLK flops synchronize.
-* A register read sends a request toggle with a held address to CLK, which
-  loads a snapshot register and returns an acknowledge toggle through two SCK
-  flops.
+* A register read sends a request toggle with a held address to CLK, only once
+  the previous request has been answered. CLK loads a snapshot register and
+  returns an acknowledge toggle through two SCK flops.
 * The BIST selection and the run bit cross from TCK to CLK through two-flop
   synchronizers. Only the done bit crosses back, through two TCK flops, and the
   fail bits are held data qualified by it.
@@ -691,11 +691,12 @@ chain ends. The tester holds ``rst_n`` high while shifting.
 
 These flops are not scanned: the SCK-domain flops of ``bdm_spi`` (frame
 counter, command and data shift registers, MISO shift register, the started
-and discard flags, the toggles and held address and data, and the acknowledge
-synchronizer) and the TCK-domain flops of ``bdm_tap`` (controller state,
-instruction register and decode, data shift register, run bit, done
-synchronizer, TDO and its enable) and the 63 flops of the boundary-scan
-register. The SRAM macros are tested by memory BIST.
+and discard flags, the flag that marks the frame's own read request, the
+toggles and held address and data, and the acknowledge synchronizer) and the
+TCK-domain flops of ``bdm_tap`` (controller state, instruction register and
+decode, data shift register, run bit, done synchronizer, TDO and its enable)
+and the 63 flops of the boundary-scan register. The SRAM macros are tested by
+memory BIST.
 
 Test access port
 ~~~~~~~~~~~~~~~~
