@@ -29,7 +29,9 @@ if {[llength $supply_pads] != 5 || [llength $ground_pads] != 5} {
 }
 
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 6.0 -connect_to_pads
+# the rings are 10 um wide, so the kit's recommended rule TM2.bR asks for 5 um between them on TopMetal2, where they
+# run the whole width of the core; both layers keep the same spacing so that the corners meet
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
