@@ -151,8 +151,9 @@ clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/*.odb $(BUILD)/*.sdc \
 	    $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/1_synth.v $(BUILD)/final $(BUILD)/views
 
-# continuous integration: function checks, the flow through placement, early sign-off and the floorplan check
-.PHONY: ci test test-lanes4 xcheck scan mbist check-chip pinout power antenna
+# continuous integration: function checks, the own deck's cases, the flow through placement, early sign-off and the
+# floorplan check
+.PHONY: ci test test-lanes4 xcheck scan mbist check-chip pinout power antenna drc-own
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 test:
@@ -161,6 +162,10 @@ test:
 # every bench run at four lanes, the configuration that the chip does not build
 test-lanes4:
 	tests/lanes4/run.sh
+
+# the own deck of the sign-off's drc check on small layouts that break and keep its rule
+drc-own:
+	tests/drc_own/run.sh
 
 # four-state simulation of the control outputs after reset
 xcheck:
@@ -249,7 +254,7 @@ pinout: $(BUILD)/final/clary_bdm.gds
 port-timing: $(BUILD)/final/clary_bdm.gds views
 	CHECK_DB=$(BUILD)/final/clary_bdm.odb PORT_TIMING_FILE=doc/port_timing.rst openroad -no_init -exit flow/port_timing.tcl
 
-ci: test test-lanes4 xcheck mbist place check-floorplan scan
+ci: test test-lanes4 xcheck mbist drc-own place check-floorplan scan
 	signoff run signoff/clary_bdm.toml --early $(BUILD)/3_2_place.odb --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off of the finished chip and of the ECO copy, each with the project's own scripts on it; the

@@ -38,6 +38,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the kit's recommended wide-line space on TopMetal2 as an own deck of the drc check: the kit's deck, as run in deep
+# or flat mode, finds no gap between two wide lines, since each line's own edges shield the pair
+[decks]
+own = ["flow/recommended.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
