@@ -476,3 +476,16 @@ and the cell count were worked through and fit.
        times it, and setup on the slow extraction with fill.
      - the sign-off's hold slack at the fast corner beside the repair's
        target in runs/release_1_2.rst
+   * - 38
+     - The core ring's VDD and VSS rings, each 10 um wide, lay 4 um apart on
+       TopMetal2 along the whole south and north edges of the core, against
+       the kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider
+       than 5 um over a run of more than 50 um). The kit's deck, run in deep
+       or flat mode on its topmetal2 table, gives no marker there, since each
+       line's own edges shield the pair, and the sign-off passed the layout.
+     - minor
+     - The rings are 5 um apart on both top metals. The sign-off's drc check
+       runs ``flow/recommended.drc``, which checks TM2.bR without shielding,
+       on the chip and on the ECO copy.
+     - the sign-off's drc check (items ``own/recommended/TM2.bR``),
+       ``tests/drc_own/run.sh`` in ``make ci``, runs/release_1_4.rst

@@ -467,6 +467,29 @@ failed to find its report when it was run with a relative build path, since
 KLayout writes the report relative to the layout's folder, and it now passes
 absolute paths.
 
+``flow/recommended.drc`` is an own deck of the sign-off's drc check, for the
+chip and for the ECO copy (``[decks] own`` in both configurations), so that
+each of its markers is an item ``own/recommended/TM2.bR``. It checks the
+kit's recommended rule TM2.bR: beside a TopMetal2 line wider than 5.0 um, over
+a parallel run of more than 50.0 um, the space is at least 5.0 um. It reads the
+three values from the kit's rule table at run time and checks without
+shielding, since the kit's deck, run on its topmetal2 table in deep and in flat
+mode, found no marker on two 10 um lines 4 um apart over 200 um: the edges of
+each line shield the pair. On the TopMetal2 shapes of the grid stage with the
+core rings 4 um apart, streamed with the pads and macros, it gave two markers,
+one over the gap on each of the south and north edges, at (1165.92, 363.78)
+and (1165.92, 1972.26), and none on the grid with the rings 5 um apart.
+``tests/drc_own/run.sh`` (``make drc-own``, in ``make ci``) runs it on seven
+drawn layouts and fails when a marker count differs from the one that the rule
+gives: two 10 um lines 4 um apart over 200 um and over 50.5 um, and a 2 um
+line 3 um beside a 10 um line, give one marker each; lines 5 um apart, lines
+exactly 5.0 um wide, a run of 50 um and lines inside an inductor area give
+none. It failed, as it should, on a version of the deck that kept the
+shielding, which found no marker in the two cases of two wide lines. The
+kit's other recommended rules have no counterpart here: the design has no npn
+transistor (npn13G2.bR) and no MIM capacitor (MIM.gR), and the sign-off notes
+the kit's bond pads against Pad.fR.
+
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets. It failed, as it should, on a copy with one macro turned to MX.
 
