@@ -1,5 +1,5 @@
 ..
-   Written by flow/power_note.py from the reports of run release_1_3; make signoff writes it again under build/.
+   Written by flow/power_note.py from the reports of run release_1_4; make signoff writes it again under build/.
 
 Clary-BDM power
 ===============
@@ -12,19 +12,19 @@ full-load and one-in-four windows each cover four slots of 6,656 cycles in
 steady state, and the idle window covers three slots after reset and the
 opening register reads. Standard-cell power leaves out the pads and the SRAM
 macros, which are listed on their own. The figures are from
-``tests/power/run.sh`` in ``make signoff`` on the chip of run release_1_3.
+``tests/power/run.sh`` in ``make signoff`` on the chip of run release_1_4.
 
 =====================  =========  ===========  ======  =====
 mW                     Full load  One in four  Idle    Limit
 =====================  =========  ===========  ======  =====
 Sequential             9.38       2.79         0.28
 Combinational          5.36       1.44         0.01
-Clock network          9.84       3.21         1.01
+Clock network          9.84       3.21         1.00
 Standard cells         24.57      7.44         1.29
-Share of full load     100%       30.3%        5.3%    40% and 15%
+Share of full load     100%       30.3%        5.2%    40% and 15%
 SRAM macros (8)        0.84       0.09         0.00
 Pads                   31.14      18.22        13.94
-Total                  56.54      25.76        15.24
+Total                  56.54      25.75        15.23
 =====================  =========  ===========  ======  =====
 
 The unit clock gates stop most of the clock network between bursts: 3,059 of
@@ -55,8 +55,8 @@ times full load is met when full load stays within 1.6%.
 ======  ==============  ================  ================  ====================
 Rail    Worst pin, um   Sign-off          Full load         1.25 x full load
 ======  ==============  ================  ================  ====================
-VDD     (917, 1172)     2.98 mV, 0.249%   3.43 mV, 0.285%   4.28 mV, 0.357%
-VSS     (1304, 1168)    2.85 mV, 0.238%   3.28 mV, 0.273%   4.10 mV, 0.342%
+VDD     (917, 1172)     2.99 mV, 0.249%   3.43 mV, 0.286%   4.29 mV, 0.358%
+VSS     (1304, 1168)    2.85 mV, 0.238%   3.28 mV, 0.273%   4.09 mV, 0.341%
 ======  ==============  ================  ================  ====================
 
 The limits are 1.6% at full load and 2% at 1.25 times full load. The map shows

@@ -228,9 +228,9 @@ Coverage and mutants
 count the extra benches of ``signoff/clary_bdm.toml`` (the clock gating bench
 below, the boundary-scan runs and the decode bench), while a release counts the
 main bench alone. The draw of mutants comes from each expression's text, so an
-RTL change redraws it. The sign-offs of runs signoff_05b (commit 1332530) and
-release_1_3 (commit 0008932), with the release bars, which count the main bench
-alone, gave these figures:
+RTL change redraws it. The sign-offs of runs signoff_05b (commit 1332530),
+release_1_3 (commit 0008932) and release_1_4 (commit 222656b), with the
+release bars, which count the main bench alone, gave these figures:
 
 ========================  ==========================  ==========
 Figure                    Main bench                  Bar
@@ -693,6 +693,11 @@ global Metal2 density (3.4 points). The Activ and GatPoly fill is confined to
 the area outside every cell, 17% of the die, so a layout with less room
 between the pad ring and the core can stop the finish stage on its own density
 check.
+
+``flow/recommended.drc`` checks TM2.bR alone. No other rule of the kit's deck
+was searched for a two-layer check that the edges of the same shapes shield
+in the same way, and the kit's extra rules are left out of the sign-off's
+drc check at a release of over 10,000 cells.
 
 The main testbench and the five extra benches (four-state, scan, MBIST,
 tester and clock gating) each declare the chip's pins and instantiate

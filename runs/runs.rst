@@ -37,6 +37,7 @@ release_1_2   ff8a5eb  sign-off   +0.291   0        +0.013  0         0       1,
 release_1_2b  ab9fd6c  sign-off   +0.291   0        +0.013  0         0       1,295,335        release_1_2.rst
 signoff_05b   1332530  sign-off   +0.664   0        +0.033  0         0       1,293,236        signoff_05.rst
 release_1_3   0008932  sign-off   +0.664   0        +0.033  0         0       1,293,236        release_1_3.rst
+release_1_4   222656b  sign-off   +0.539   0        +0.047  0         0       1,293,192        release_1_4.rst
 ============  =======  =========  =======  =======  ======  ========  ======  ===============  ==============
 
 signoff_04 ran the sign-off in parts in the working build. release_1_0,
@@ -58,9 +59,13 @@ release_1_3 is the release run of that chip with the corrected ECO example: the
 flow from an empty build folder in a fresh clone at 4eb9236, then ``make
 signoff`` with the release bars at 0008932, which adds only records, in the
 same clone; both sign-offs passed, and the build was byte-equal to that of
-signoff_05 (release_1_3.rst). runs/signoff.csv holds the chip's figures of
-signoff_05, recorded from its build before the run, and the ECO copy's
-recorded from the copy with the corrected edit before release_1_3. With the metal fill as grounded metal,
+signoff_05 (release_1_3.rst). release_1_4 is the release run of the chip with its
+core rings 5 um apart and the fourth listed antenna diode: the flow from an
+empty build folder in the working checkout, again from its ECO stage after the
+strict antenna deck found one gate, then ``make signoff`` with the release
+bars in a fresh clone of 222656b on a copy of that build folder; both
+sign-offs passed (release_1_4.rst). runs/signoff.csv holds the figures of the chip and
+the ECO copy of release_1_4, recorded from its build before its sign-off. With the metal fill as grounded metal,
 release_1_1 has +0.153 ns of setup and +0.050 ns of hold slack
 (``tests/fill/run.sh``). The release run of release_1_1 was repeated on a
 freshly installed machine from commit 809f59d, which adds only records to

@@ -10,45 +10,48 @@ IEEE 1149.1 TAP with a 43-cell boundary-scan register, scan and memory BIST,
 on one 100 MHz core clock. The chip is implemented flat as the level
 `clary_bdm`.
 
-![Routed chip of runs signoff_05 and release_1_3, boundary cells highlighted](runs/images/signoff_05.png)
+![Routed chip of run release_1_4, boundary cells highlighted](runs/images/release_1_4.png)
 
-## Current chip: release 1.3
+## Current chip: release 1.4
 
-Release 1.3 is commit 0008932 (run release_1_3, runs/release_1_3.rst): the
-chip of release 1.2 with three RTL repairs (section RTL freeze), laid out
-again from synthesis. Its release run built the chip, the views and the
-metal-only ECO example from an empty build folder in a fresh clone (`make
-views eco-example THREADS=8`, started at commit 4eb9236), then ran `make
-signoff SIGNOFF_ARGS=--release THREADS=8` there at commit 0008932, which adds
-only records, so that make rebuilt no stage. Both sign-offs ended SIGNOFF PASS,
-the chip's with 31 checks in all four modes and the ECO copy's with 32, and
-every own script passed. The design is signed off. The build was byte-equal
-to that of runs signoff_05 and signoff_05b (runs/signoff_05.rst), which had
-signed off the chip alone and failed one gate-level run of the ECO copy, on a
-scan edit that commit 6c553b7 corrects.
+Release 1.4 is commit 222656b (run release_1_4, runs/release_1_4.rst): the
+chip of release 1.3, laid out again from synthesis with its core rings 5 um
+apart, and signed off with an own DRC deck for the kit's recommended rule
+TM2.bR. The flow built the chip, the views and the metal-only ECO example from
+an empty build folder (`make views eco-example THREADS=8`), and again from its
+ECO stage after one more antenna diode; `make signoff
+SIGNOFF_ARGS=--release THREADS=8` then ran in a fresh clone of commit 222656b
+on a copy of that build folder, whose stage hashes matched, so that make
+rebuilt no stage. Both sign-offs ended SIGNOFF PASS, the chip's with 30 checks
+in all four modes and the ECO copy's with 31, and every own script passed. The
+clone lay outside the folder of the locked specification files, so the lock
+checks were not applicable there; run on their own at the same commit beside
+those files, they passed. The design is signed off.
 
-The chip differs from release 1.2 in these points:
+The chip differs from release 1.3 in these points:
 
-- The writer acts on CONTROL, PILOT_SEED, PILOT_LEVEL and SOFT_SCALE as they
-  were before the edge that took the sample, an SPI read sends no request
-  while the last one is unanswered, and the BIST hold-off keeps LAST_FREQ and
-  LAST_LEVEL. The bench checks each at two and four lanes
-  (doc/verification.rst, section Bench runs).
-- The ECO stage puts an antenna diode on the pilot gates of both lanes on a
-  seed bit that they share, which the kit's deck read strictly found at a
-  cumulative ratio of 200.28 against 200 in the first build
-  (`flow/antenna_pins.txt`).
-- `make signoff` holds the clock insertion to 3.5 ns on the slow corner's
-  extraction and on the extraction with the metal fill, and writes the power
-  note with its IR map at full load (`flow/power_note.py`).
-- The interface and the specification give the cycle counts of the status,
-  interrupt, hold-off and BIST events at the pins, the rules for `in_clk`
-  stopped, and the pull-in range apart from the ambiguity limit.
+- The VDD and VSS core rings, 10 um wide on TopMetal1 and TopMetal2, are 5 um
+  apart (4 um before). On TopMetal2 they run side by side along the whole
+  south and north edges of the core, where the kit's recommended rule TM2.bR
+  asks for 5 um beside a line wider than 5 um over a run of more than 50 um.
+- The sign-off's drc check of the chip and of the ECO copy runs
+  `flow/recommended.drc`, which checks TM2.bR without the shielding that hides
+  two wide lines from the kit's deck in deep and flat mode
+  (doc/verification.rst, section Own checks). `make ci` runs it on seven
+  drawn layouts that break or keep the rule.
+- The ECO stage puts a fourth listed antenna diode at the input of its buffer in
+  front of `u_core.u_sram_2_1.u_macro/A_DIN[14]`, which the kit's deck read
+  strictly found at a cumulative ratio of 200.15 against 200 in the first
+  build with the new rings (`flow/antenna_pins.txt`).
+- The layout is not that of release 1.3 beyond the rings: the ECO stage
+  repaired a routed layout whose wire length, cells and slack differ slightly,
+  and the committed Liberty views differ from release 1.3's in their area and
+  timing entries.
 
 The customer receives the views under views/ (abstract LEF, Liberty for the
 slow, typical and fast corners, SDC for each of the four modes and the BSDL
 description, each compared with a fresh build by the sign-off's rebuilt
-check), and the build products whose checksums runs/release_1_3.rst lists:
+check), and the build products whose checksums runs/release_1_4.rst lists:
 the GDS with seal ring and fill, the timing and physical netlists and the SPEF
 of each corner. The integration notes (doc/integration.rst), the pinout
 (doc/pinout.rst), the pad timing (doc/port_timing.rst), the test program
@@ -57,42 +60,51 @@ of each corner. The integration notes (doc/integration.rst), the pinout
 
 ## Targets and results
 
-Every figure is from run release_1_3 (commit 0008932), unless the row names
-another run; its build is byte-equal to that of runs signoff_05 and
-signoff_05b, which gave the same figures. The fill timing is the
-project's check with the fill as grounded metal, an upper bound on its load.
+Every figure is from run release_1_4 (commit 222656b, runs/release_1_4.rst),
+unless the row names another run. The fill timing is the project's check with
+the fill as grounded metal, an upper bound on its load.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, release_1_3 |
-| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, release_1_3 |
-| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, release_1_3 |
-| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 42,561 counted by the size check | release_1_3 |
-| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.664 ns, sign-off; +0.367 ns with fill | release_1_3 |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.033 ns, sign-off (repair target 0.050 ns); +0.054 ns with fill | release_1_3 |
-| Slew, capacitance and fanout | kit limits | met, no pin over its limit in any mode and corner | release_1_3 |
-| Clock insertion from the CLK pad | at most 3.5 ns at the slow corner | 3.169 ns on the slow corner's extraction, 3.310 ns on the extraction with the fill | `tests/chip`, release_1_3 |
-| TCK tree | as built | 1.70 to 2.85 ns at the slow corner, 125 registers | `make boundary-paths`, signoff_05 |
-| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,059 of 3,083), spares apart | `tests/chip`, release_1_3 |
-| Core | square, 52% utilization | 1,571.52 um by 1,572.48 um, 52.3% routed | `tests/chip`, release_1_3 |
-| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | release_1_3 |
-| Power, sign-off workload | measured | 51.78 mW in all | release_1_3 |
-| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.3% and 30.3% of 24.57 mW, no SRAM enabled while idle | `tests/power`, release_1_3 |
-| Static IR drop | at most 2% per rail at 1.25 times full load, so 1.6% at full load | 0.285% at full load on the worse rail (VDD), 0.249% at the sign-off workload's power, 0.357% at 1.25 times full load (doc/power.rst) | release_1_3 |
-| Antennas | kit rules | met, also by the deck read strictly | release_1_3 |
-| DRC, LVS | clean | clean (DRC with seal ring and fill, the kit's extra rules left out at over 10,000 cells) | release_1_3 |
-| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.0%; 97% (29 of 30) and 95% (19 of 20) | release_1_3 |
-| Committed views equal a fresh build | rebuilt check | passed: Liberty, LEF, four SDC and BSDL views equal those built from an empty build folder | release_1_3 |
-| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF PASS, 32 checks, every own script of the copy passed (fill timing +0.367 ns setup, +0.054 ns hold) | release_1_3 |
+| Burst interval | at most 6,656 cycles | 6,656, every burst accepted and bit-exact | bench `test=workload`, release_1_4 |
+| Latency, last sample to first soft word | at most 4,298 cycles | 4,261 | bench `test=workload`, release_1_4 |
+| Boundary scan | IEEE 1149.1 register, SAMPLE/PRELOAD, EXTEST, CLAMP, BSDL | 43 cells in table order in both netlists; BSDL read by the parser; bench runs and tester program pass, the latter also with slow and fast SDF | `make check-boundary`, `tests/sdf`, release_1_4 |
+| Standard cells | about 43,000 (corrected plan), ceiling 64,000 | 42,561 counted by the size check | release_1_4 |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.3 ns uncertainty | +0.539 ns, sign-off; +0.243 ns with fill | release_1_4 |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | +0.047 ns, sign-off (repair target 0.050 ns); +0.054 ns with fill | release_1_4 |
+| Slew, capacitance and fanout | kit limits | met, no pin over its limit in any mode and corner | release_1_4 |
+| Clock insertion from the CLK pad | at most 3.5 ns at the slow corner | 3.183 ns on the slow corner's extraction, 3.324 ns on the extraction with the fill | `tests/chip`, release_1_4 |
+| TCK tree | as built | 1.69 to 2.85 ns at the slow corner, 125 registers | `make boundary-paths` on the build of release_1_4 |
+| Flops behind clock gates | at least 90% | 99.2% of CLK flops (3,059 of 3,083), spares apart | `tests/chip`, release_1_4 |
+| Core | square, 52% utilization | 1,571.52 um by 1,572.48 um, 52.3% routed | `tests/chip`, release_1_4 |
+| Die area | at most 5.5 mm2 | 5.45 mm2 (2,335 um square) | release_1_4 |
+| Power, sign-off workload | measured | 51.78 mW in all | release_1_4 |
+| Idle and one-in-four power, standard cells | at most 15% and 40% of full load | 5.2% and 30.3% of 24.57 mW, no SRAM enabled while idle | `tests/power`, release_1_4 |
+| Static IR drop | at most 2% per rail at 1.25 times full load, so 1.6% at full load | 0.286% at full load on the worse rail (VDD), 0.249% at the sign-off workload's power, 0.358% at 1.25 times full load (doc/power.rst) | release_1_4 |
+| Antennas | kit rules | met, also by the deck read strictly | release_1_4 |
+| DRC, LVS | clean | clean (DRC with seal ring and fill, and the kit's recommended rule TM2.bR by the own deck `flow/recommended.drc`; the kit's extra rules left out at over 10,000 cells) | release_1_4 |
+| Coverage and mutants, main testbench | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.0%; 97% (29 of 30) and 95% (19 of 20) | release_1_4 |
+| Committed views equal a fresh build | rebuilt check | passed: Liberty, LEF, four SDC and BSDL views equal those of the build | release_1_4 |
+| ECO copy, sign-off and layout scripts | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock check not applicable in the release run's clone (passed on its own), every own script of the copy passed (fill timing +0.243 ns setup, +0.054 ns hold) | release_1_4 |
 
-The worst paths of release_1_3 and signoff_05, from `flow/worst_paths.py` on the sign-off's
+The worst paths of release_1_4, from `flow/worst_paths.py` on the sign-off's
 reports (places of the start and end cells in um on the 2,335 um die):
 
 | Mode | Check | Slack | Start | End | Where, and what limits it |
 |---|---|---|---|---|---|
-| func, bist, extest | setup, slow | +0.664 ns | `u_core.u_estimator.mul_rotate_reg` (1229, 1130) | `u_core.u_estimator.product1[24]_reg` (1489, 1225) | inside the estimator: the rotation select into its multiplier, across 260 um of the core's east half |
-| shift | setup, slow | +0.808 ns | `spi_mosi` | `u_boundary.u_spi_mosi.serial_out_reg` (599, 1939) | the pad into its boundary cell against SCK |
-| every mode | hold, fast | +0.033 ns | `u_core.u_writer.mem_wr_bank[1]_reg` (572, 1557) | `u_core.u_sram_0_0.read_pending_reg` (589, 1557) | a scan hop from the writer into the wrapper of SRAM 0_0, 17 um away |
+| func, bist, extest | setup, slow | +0.539 ns | `u_core.g_lane[1].u_lane.read_buffer_reg` (920, 752) | `u_core.g_lane[1].u_lane.product_qc[16]_reg` (930, 873) | inside lane 1: its read-buffer select into a register of its products, 121 um apart |
+| shift | setup, slow | +0.800 ns | `spi_mosi` | `u_boundary.u_spi_mosi.serial_out_reg` (599, 1939) | the pad into its boundary cell against SCK |
+| every mode | hold, fast | +0.047 ns | `u_core.u_writer.mem_wr_bank[1]_reg` (572, 1557) | `u_core.u_sram_0_0.read_pending_reg` (589, 1557) | a scan hop from the writer into the wrapper of SRAM 0_0, 17 um away |
+
+## Release 1.3
+
+Release 1.3 was commit 0008932 (run release_1_3, runs/release_1_3.rst): the
+chip of release 1.2 with three RTL repairs (section RTL freeze), laid out
+again from synthesis, with the core rings 4 um apart. Its release run ended
+SIGNOFF PASS for the chip (31 checks) and the ECO copy (32), with setup +0.664
+ns and hold +0.033 ns (+0.367 and +0.054 ns with the fill), 42,561 cells and
+51.78 mW. Its TopMetal2 rings broke the kit's recommended rule TM2.bR, which
+the sign-off did not report (runs/release_1_4.rst, section Core rings).
 
 ## Release 1.2
 
@@ -155,14 +167,13 @@ review or a failing test.
 
 ## Closed and open
 
-Done for the current chip: the three RTL repairs with a bench check for each
-at two and four lanes, bench checks that catch the mutants which the repaired
-RTL's draw left alive, a new layout with its views, the antenna diodes of the
-pilot gates, the insertion check on the slow corner's and the fill's
-extractions, the power note and map at full load from the chip's own reports,
-the interface and specification counts, the corrected scan edit of the ECO
-example, and the release run release_1_3 with SIGNOFF PASS for the chip and
-the ECO copy and every own script passed.
+Done for the current chip: the core rings 5 um apart, which the kit's
+recommended rule TM2.bR asks for on TopMetal2; the own deck
+`flow/recommended.drc` in the sign-off's drc check of the chip and the ECO
+copy, with its drawn cases in `make ci`; the antenna diode of the fourth listed
+gate; the new layout with its views, pad timing and power note; and the
+release run release_1_4 with SIGNOFF PASS for the chip and the ECO copy and
+every own script passed.
 
 Open, and listed in the records:
 
@@ -173,19 +184,24 @@ Open, and listed in the records:
   which OpenROAD's checker reads without the Metal1 share. The strict deck of
   `tests/antenna/run.sh` in `make signoff` finds one, and its gates are then
   listed in `flow/antenna_pins.txt` by hand. The first build of signoff_05
-  needed two more.
-- The sign-off's hold slack (+0.033 ns) lies below the ECO repair's target of
+  needed two more, and the first build of release_1_4 one more.
+- The sign-off's hold slack (+0.047 ns) lies below the ECO repair's target of
   0.050 ns.
+- `flow/recommended.drc` checks TM2.bR alone; no other rule of the kit's deck
+  was searched for the same shielding, and the kit's extra rules are left out
+  of the sign-off's drc check at a release of over 10,000 cells.
 - The boundary-scan runs are an extra bench, since the sign-off's bench takes
   twelve runs at most, so the sign-off runs them in its coverage and mutants
   checks and `make signoff` on the final netlist, not in its own bench and
   gate-level checks. Their known gaps are in doc/verification.rst.
 - Two mutants survive the main testbench (29 of 30 and 19 of 20 caught, above both bars): the clock gating bench catches the one that holds lane 1's clock gate open, and `test=bscan` the `in_clk` observe cell capturing inverted (doc/verification.rst, section Coverage and mutants). The rtl check rests the lane multipliers' products on random cycles; the testbenches repeat the chip's pin list.
 - The timing and physical netlists are build products with checksums in
-  runs/release_1_3.rst, not committed views.
-- The release run was two make commands in one fresh clone, the flow and then
-  the sign-off, at two commits that differ in records alone
-  (runs/release_1_3.rst).
+  runs/release_1_4.rst, not committed views.
+- The release run was not one command from a fresh clone: the flow ran in the
+  working checkout from an empty build folder and again from its ECO stage,
+  and `make signoff` in a fresh clone on a copy of that build folder, outside
+  the folder of the locked specification files, so that its lock checks were
+  not applicable and were run on their own (runs/release_1_4.rst).
 
 ## Tools
 
@@ -222,7 +238,9 @@ netlist. It fails if any step fails. In release_1_2b it took 144 minutes on
 eight threads from an empty build folder: 61 minutes for the flow and the
 views, 16 for the ECO copy and 67 for the two branches of own scripts and
 sign-off. In release_1_3, on eight threads, the flow and the views took about 100
-minutes from an empty build folder, the ECO copy 29 and the two branches 93.
+minutes from an empty build folder, the ECO copy 29 and the two branches 93;
+in release_1_4 the flow and the views took 62 minutes, the ECO copy 17 and
+the two branches 88.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 
 | Target | Result |
