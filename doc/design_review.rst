@@ -487,5 +487,5 @@ and the cell count were worked through and fit.
      - The rings are 5 um apart on both top metals. The sign-off's drc check
        runs ``flow/recommended.drc``, which checks TM2.bR without shielding,
        on the chip and on the ECO copy.
-     - the sign-off's drc check (items ``own/recommended/TM2.bR``),
+     - the sign-off's drc check (item ``own/recommended``),
        ``tests/drc_own/run.sh`` in ``make ci``, runs/release_1_4.rst

@@ -469,7 +469,8 @@ absolute paths.
 
 ``flow/recommended.drc`` is an own deck of the sign-off's drc check, for the
 chip and for the ECO copy (``[decks] own`` in both configurations), so that
-each of its markers is an item ``own/recommended/TM2.bR``. It checks the
+a marker of it fails that check; a run without markers passes as the item
+``own/recommended``. It checks the
 kit's recommended rule TM2.bR: beside a TopMetal2 line wider than 5.0 um, over
 a parallel run of more than 50.0 um, the space is at least 5.0 um. It reads the
 three values from the kit's rule table at run time and checks without

@@ -27,7 +27,7 @@ Its release run, release_1_4, had these parts, on eight threads:
    0). The views were committed (770f8f0) and the figures recorded again
    (222656b).
 4. ``make signoff SIGNOFF_ARGS=--release THREADS=8 RUN_NAME=release_1_4`` in a
-   fresh clone of commit 222656b75a4f7e2bc3b8ec3a0e5bb5fa08ba1ddb on a copy of
+   fresh clone of commit 222656b96a3d28879bb860b91959f8cecfa992a4 on a copy of
    that build folder, with the clone's files dated before the build's, started
    at 17:54 and ended at 19:23 with exit status 0 (88 minutes). Its stage
    hashes matched, so make rebuilt no stage, and it ran the project's own
@@ -101,8 +101,8 @@ of 1 items). The chip's sign-off, its lines alone and its notes left out::
     ...
     PASS  slack        84 of 84 items passed, 220 s
     PASS  gatesim      24 of 24 items passed, 479 s
-    PASS  drc          4 of 4 items passed, 1349 s
-    PASS  lvs          25 of 25 items passed, 1691 s
+    PASS  drc          4 of 4 items passed, 1199 s
+    PASS  lvs          25 of 25 items passed, 1547 s
     PASS  record       17 of 17 items passed, 0 s
     figures: bench_burst_interval_cycles=6656 bench_latency_cycles=4261 synth_cells=42561 die_area_um2=5.4522e+06 core_area_um2=2.4712e+06 cell_area_um2=6.558e+05 wire_length_um=2.4089e+06 power_mw=51.779 period_ns=10 setup_slack_ns=0.5389 hold_slack_ns=0.046564 timed_endpoints=43893 exceptions=31 excepted_endpoints=9366 max_delays_ns=10
     SIGNOFF PASS clary_bdm: 30 passed; not applicable: lock, frozen, levels, faults
@@ -111,13 +111,16 @@ of 1 items). The chip's sign-off, its lines alone and its notes left out::
     ...
     PASS  frozen       14 of 14 items passed, 289 s
     PASS  gatesim      24 of 24 items passed, 395 s
-    PASS  drc          4 of 4 items passed, 1199 s
-    PASS  lvs          25 of 25 items passed, 1547 s
+    PASS  drc          4 of 4 items passed, 1349 s
+    PASS  lvs          25 of 25 items passed, 1691 s
     PASS  faults       1 of 1 items passed, 170 s
     SIGNOFF PASS clary_bdm_eco: 31 passed; not applicable: lock, rebuilt, levels
 
-The drc checks hold four items, one more than in release 1.3: the run of
-``flow/recommended.drc`` (``build/signoff/whole/drc/own0.lyrdb``, no marker).
+The drc checks hold four items, one more than in release 1.3: ``own/recommended``,
+the run of ``flow/recommended.drc`` (``build/signoff/whole/drc/own0.lyrdb`` and
+``build/signoff/eco/drc/own0.lyrdb``, no marker). The printed lines are taken
+from the two branches' interleaved output and checked against each
+``report.json``.
 Both noted that the kit's extra rules were not run at a release of over 10,000
 cells and did not count 879 markers where a bond pad meets its I/O cell
 (Pad.fR). The mutants check named the two survivors of the main bench that
@@ -236,8 +239,9 @@ Not run or not checked
 
 * The flow and the sign-off ran in two checkouts: the flow in the working
   checkout from an empty build folder, the sign-off in a fresh clone on a copy
-  of that folder, at commits that differ from the flow's stage inputs in
-  records, views and the own deck alone.
+  of that folder, at a commit that differs from the rebuild's (d6797df) in the
+  committed views and recorded figures alone. The clone lay outside the folder
+  of the locked specification files, so its lock checks were run on their own.
 * The first build with the new rings was not compared stage by stage with
   release 1.3's, whose build folder was not kept, so the stage at which the two
   layouts part was not found.
